@@ -141,6 +141,9 @@ address name        kind reset       contents
 0x004   COMMAND     WO   0           command bits below, reads 0
 0x005   STATUS      RO   0x00000000  status fields below, bits 9:8 write 1 to clear
 0x006   PASS_CYCLES RO   0           bits 15:0: length of the last pass in cycles
+0x008   CAP_INDEX   RW   0           bits 10:0: capture word for CAP_LOW and CAP_HIGH
+0x009   CAP_LOW     RO               bits 31:0 of the capture word
+0x00A   CAP_HIGH    RO               bits 63:32 of the capture word
 0x040+i PENDING     RW   identity    entries 2i (bits 15:0) and 2i+1 (bits 31:16)
 0x060+i LIVE        RO   identity    the live set, same layout
 0x080+i SAVED       RW   not reset   the saved set, same layout, in the tap bank
@@ -190,6 +193,15 @@ bits   field          meaning
 
 A write of 1 to STATUS bit 8 or 9 clears that flag. If a flag is set and cleared in the
 same cycle, it is set.
+
+CAP_INDEX selects one word of the capture SRAMs for software to read back: bit 10 is
+the set (0 output, 1 feedback), bits 9:8 the SRAM ``j`` and bits 7:0 the vector ``k``.
+Word ``k`` of SRAM ``j`` holds phases ``2j`` and ``2j + 1`` of vector ``k`` of the pair,
+as four samples: subcarrier ``a`` phase ``2j`` in bits 15:0, ``b`` phase ``2j`` in bits
+31:16, ``a`` phase ``2j + 1`` in bits 47:32 and ``b`` phase ``2j + 1`` in bits 63:48. A
+read of CAP_LOW or CAP_HIGH is an SRAM read that completes in the cycle after its action
+cycle. While a capture or a fit is busy the SRAMs belong to the loop, and such a read
+returns 0 at once. A word that no capture has written since power-up is unknown.
 
 Commands
 --------
@@ -356,8 +368,8 @@ two-stage synchronizer.
 - the register file acts when the synchronized request is high, the acknowledge level is
   low, no access is in progress, the compute domain is outside reset, and, for SAVED, the
   tap bank is free;
-- an access completes in its action cycle, except a SAVED read, which completes in the
-  next cycle. The acknowledge level rises after completion, and falls in the cycle after
+- an access completes in its action cycle, except a read of SAVED, or of CAP_LOW or
+  CAP_HIGH outside a capture or fit, which completes in the next cycle. The acknowledge level rises after completion, and falls in the cycle after
   the synchronized request is seen low.
 
 A request therefore takes two ``clk`` edges to reach the register file and two
