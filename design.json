@@ -1,0 +1,94 @@
+{
+  "top": "xtc_top",
+  "files": [
+    "rtl/xtc_pkg.sv",
+    "rtl/xtc_sync.sv",
+    "rtl/xtc_clock_gate.sv",
+    "rtl/xtc_sram_256x64.sv",
+    "rtl/xtc_sram_128x64.sv",
+    "rtl/xtc_tile*.sv",
+    "rtl/xtc_input_stage.sv",
+    "rtl/xtc_output_stage.sv",
+    "rtl/xtc_passthrough.sv",
+    "rtl/xtc_control.sv",
+    "rtl/xtc_bridge*.sv",
+    "rtl/xtc_reg_file.sv",
+    "rtl/xtc_tap_control.sv",
+    "rtl/xtc_capture.sv",
+    "rtl/xtc_lms*.sv",
+    "rtl/xtc_sequencer.sv",
+    "rtl/xtc_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "xtc_tb",
+    "files": [
+      "tb/xtc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=swap",
+      "+test=learn_k4",
+      "+test=learn_k15",
+      "+test=fit_conflicts",
+      "+test=registers",
+      "+test=gaps",
+      "+test=arm_phases",
+      "+test=reset_compute",
+      "+test=reset_config",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/xtc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "xtc_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xtc_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it. Each fault below was shown with a failing case, and the plan
+carries its fix. A second reading of the plan added R1 to R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Both capture sets armed on one edge with a loop delay of 100 cycles pair output
+       vector ``k`` with the image of vector ``k - 96``, so LMS fits uncorrelated data.
+     - high
+     - FB_DELAY feedback vectors are skipped after arming.
+     - runs learn_k4 (delay 40) and learn_k15 (delay 100), bit exact against the model
+   * - DR2
+     - Block LMS multiplies each pass's correction by about 2,048 and rails the taps at
+       k = 4, while a scale that is stable there loses every update at k = 15.
+     - high
+     - Per-sample LMS with the taps mirrored in flops, 4T reads, the error from the
+       mirror, then 4T writes.
+     - runs learn_k4 and learn_k15; the model's convergence test;
+       ``FIGURE lms_cycles_per_tap``
+   * - DR3
+     - A feeder stage between ``R_in`` and ``D`` with ``R_prev`` still loading under
+       ``R_in``'s valid gives every phase-0 output the wrong history.
+     - medium
+     - ``R_prev`` loads from the last stage before ``D`` under that stage's valid, and
+       ``tap_load`` moves with any stage added ahead of the products. No such stage is
+       built now.
+     - runs gaps (phase 0 across gaps) and swap, on every build
+   * - DR4
+     - A configuration reset stops the acknowledge but not a write that the compute side
+       already took, so the master retries and a swap runs twice.
+     - high
+     - Request, address and data are captured in ``cfg_clk`` flops; the reset cancels
+       what has not acted, and a new request waits until ``reg_req`` was seen low.
+     - run reset_config, in each ``cfg_clk`` cycle of a write and a read
+   * - DR5
+     - A compute reset clears the acknowledge level while it is still crossing, which
+       puts the port one transfer out of step.
+     - high
+     - The ``clk`` side of the handshake is never reset by ``rst_n``, which only blocks
+       new actions.
+     - runs reset_compute and reset_both
+   * - DR6
+     - A capture during a pass overwrites the data being fitted, and a saved-set access
+       during a fit either steals bank cycles or waits 16 passes.
+     - medium
+     - Capture and load commands are refused during a fit; a saved-set access waits for
+       the gap at the end of the current pass.
+     - run fit_conflicts
+   * - DR7
+     - A 300 x 240 um die leaves the top's cells at 19% utilization, and the sign-off
+       figure, which counts tiles and macros, gives 82%.
+     - high
+     - Top utilization is the top's cell area over its placeable area, measured by the
+       project's floorplan check; the die is sized from the first synthesis.
+     - floorplan check in CI at both levels
+   * - DR8
+     - The first multiply stage with six carry-save levels needs 659 ps at LVT before any
+       wire.
+     - high
+     - ``M1`` holds the products in partial form, ``M2`` reduces to two rows, ``M3``
+       adds, rounds and saturates.
+     - placed timing at SS and the SLVT share, in runs/
+   * - DR9
+     - Port registers near and far from the clock root are 50 ps from their mean
+       arrival, against the 32 ps that sign-off allows.
+     - medium
+     - Each port group gets its own balanced clock branch, budgeted at 25 ps.
+     - sign-off clocks check and the project's skew script (after clock tree synthesis)
+   * - DR10
+     - A narrow column of cells beside the SRAMs gets no well taps from the stock command.
+     - medium
+     - No narrow column; the SRAM lane is at least 14 um and taps are placed in every row
+       segment by query.
+     - tap rule of the early sign-off run in CI, and the floorplan check
+   * - R1
+     - With a loop delay of 40 cycles the number of valid outputs in the delay before
+       arming is 38 or 39 depending on the arming phase, so a fixed FB_DELAY pairs
+       vector ``k`` with ``k - 1`` in 40% of captures.
+     - high
+     - Arming waits for the first output vector after a gap, and FB_DELAY is defined for
+       that position.
+     - run arm_phases, one capture from each of the 25 phases, read back bit exact
+   * - R2
+     - The loop moves to the next pair while the monitor receiver still sends the old
+       one, so LMS fits the wrong feedback.
+     - high
+     - STATUS shows the pair of the next capture, the loop clears MONITOR when it moves
+       on, and the capture arms only once software writes that pair to MONITOR.
+     - run learn_k4 (the loop waits for the monitor on pair 1)
+   * - R3
+     - A request waiting on the compute reset or on a fit cannot be kept exactly-once by
+       any finite configuration reset length.
+     - high
+     - A configuration reset cancels a request that has not acted, and holds the request
+       level until the ``clk`` side has seen it; address and data never change before the
+       handshake closes.
+     - run reset_config (a request waiting on ``rst_n`` and on a fit, then cancelled)

@@ -1,0 +1,229 @@
+Charoite-XTC plan
+=================
+
+Charoite-XTC cancels the crosstalk between the four digital subcarriers of one
+polarization before they reach the DAC. The transmitter sends four subcarriers at
+12 GS/s each, spaced 12 GHz. Because the spacing equals the sample rate of a subcarrier,
+the leak from one subcarrier into its neighbour is a time-invariant filter on baseband
+samples, and a 2x2 MIMO FIR between each adjacent pair undoes it. The chip has two
+instances of the block, one for each polarization.
+
+Every 640 ps (1.5625 GHz, the 50 GS/s DAC rate divided by 32) the block takes one vector
+of 8 phases of the 4 subcarriers, 8-bit I and Q each, and puts out a vector of the same
+format six cycles later. A learning loop captures one pair's output together with the
+monitor receiver's feedback, fits new taps by LMS, and swaps them into the live set on a
+vector boundary. The block also carries the receive path's 512-bit ADC bus from its
+north edge to its south edge through three register stages.
+
+What the ports and registers do, cycle by cycle, is in the interface specification. This
+document explains how the block is built and derives its sizes and margins.
+
+Levels
+------
+
+=========== ========== ================================ ==============================
+level       module     instances                        hardened
+=========== ========== ================================ ==============================
+top         xtc_top    one                              the block itself
+tile        xtc_tile   u_tile0 to u_tile7               once, placed eight times
+=========== ========== ================================ ==============================
+
+Tile ``u_tileP`` computes output phase ``P`` for all four subcarriers. The number of taps
+of each path is the package constant ``TAPS``, 2 in this build (the architecture allows
+1 to 3). No instance overrides it.
+
+Datapath
+--------
+
+A tile forms, for each subcarrier, the direct complex FIR and the cross FIRs from both
+neighbours, 10 paths of ``TAPS`` complex taps for the four outputs. At T = 2 the worst
+output part sums 12 real 8x8 products. The sum is kept at full precision (20 bits covers
+every T), then rounded at the taps' 6 fractional bits, ties to even, and saturated to
+8 bits.
+
+Pipeline (cycle ``n`` is the cycle in which a vector is presented):
+
+======== ======== ====== ===========================================================
+register level    cycle  what it holds
+======== ======== ====== ===========================================================
+R_in     top      n+1    ``in_data`` and the registered valid, with one valid copy
+                         for each tile's ``x_en``
+R_prev   top      n+1    the last T-1 phases of the last valid vector
+D        tile     n+2    the tile's T phases, loaded only when ``x_en`` is high
+M1       tile     n+3    the products in partial form
+M2       tile     n+4    the sums reduced to two rows
+M3       tile     n+5    the carry-propagate sum, rounded and saturated (``y_data``)
+R_out    top      n+6    ``out_data``, loaded only for valid vectors, and ``out_valid``
+======== ======== ====== ===========================================================
+
+The latency is 6 cycles against the limit of 10, so four stages are spare. ``D`` holds
+through invalid cycles, and ``R_prev`` loads under the same registered valid, so phase 0
+of a vector always sees the tail of the previous valid vector. Were a stage added
+between ``R_in`` and ``D``, ``R_prev`` would have to load from that stage under its own
+valid, and ``tap_load`` would be delayed by one cycle, to keep both rules of the
+interface specification.
+
+The taps reach the products through one register in each tile (``tap_q``), gated by
+``tap_load``. The live set is one 320-bit register at the top that drives all eight
+tiles. A swap acting in cycle ``s`` loads the live set at the end of ``s`` and raises
+``tap_load`` in ``s + 1``, so every ``tap_q`` changes at the end of ``s + 1``. The first
+vector to use the new taps is then the one presented in cycle ``s``, in every tile and
+subcarrier at once. Tap, valid and swap nets therefore need no timing exception: each is
+a plain one-cycle path.
+
+Learning loop
+-------------
+
+The loop fits the post-inverse of the channel from the block's output to the monitor
+receiver for one adjacent pair (indirect learning). The capture stores 256 valid output
+vectors of the pair (2,048 samples of each subcarrier) in four 256x64 SRAMs, and the
+matching 256 feedback vectors in four more. Capture SRAM ``j`` of each set holds phases
+``2j`` and ``2j + 1`` of both subcarriers, so one vector is one word in each of the four.
+
+The feedback lags the output by the loop delay from the DAC through the monitor
+receiver. The feedback set therefore skips FB_DELAY feedback vectors after arming. The
+capture arms at the first output vector after a gap, because the number of valid
+vectors in the loop delay before the arming point then depends only on the valid
+pattern and not on when the command came. With the steady pattern of 24 valid cycles
+in 25, a loop delay of ``L`` cycles needs ``FB_DELAY = L - 1 - floor((L - 1)/25)``.
+
+The fit is ordinary per-sample LMS. Block LMS, with the taps frozen for a pass, was
+rejected because it multiplies each pass's correction by about 2,048, so no scaling of a
+20-bit accumulator serves both k = 4 and k = 15. The 4T complex accumulators of the pair
+(20 bits a part) live in the 128x64 tap bank, and the taps in use are mirrored in flops
+as their rounded upper bits. For each sample the engine issues the 4T accumulator reads,
+computes the error from the mirror while they run, then issues the 4T writes, updating
+the mirror with each write. A sample thus costs 8T cycles, one read and one write of
+each accumulator in the single-port bank, and a pass is ``2048 x 8T + 8`` cycles. Per tap
+and path that is ``4096 + 2/T`` cycles (4,097 at T = 2), within the limit of 4,200.
+
+The step 2^-k is applied to the product of the error and the feedback sample in 8-bit
+units, so the accumulator's 18 fractional bits hold the update exactly down to
+k = 4, and k = 15 drops 11 more bits by rounding. At k = 4 one sample removes about 1/32
+of the error at an RMS of 32, which is stable for every signal that fits 8 bits.
+
+The loop cycles through the pairs (0,1), (1,2) and (2,3). The feedback carries only the
+pair that the monitor receiver is tuned to, and only software can retune it. After each
+fit the loop therefore shows the next pair in STATUS and waits until software writes
+that pair to MONITOR before it arms the next capture.
+
+Register port and resets
+------------------------
+
+The register port is a four-phase request and acknowledge on the 250 MHz ``cfg_clk``,
+asynchronous to ``clk``. The bridge captures the request, address and data in
+``cfg_clk`` flops and passes only the request level through a two-flop synchronizer.
+The register file acts once on a rising edge of ``clk`` and raises an acknowledge level,
+which returns through another synchronizer. Address and data stay stable from capture
+until the handshake has closed, so the ``clk`` side never samples a changing bus.
+
+Three reset rules keep the port in step. The ``clk`` side of the handshake is never
+cleared by ``rst_n``, because a cleared acknowledge while the level is still crossing
+would put the port a transfer out of step; ``rst_n`` only blocks new actions. A
+configuration reset cancels a request that has not acted yet, but holds the request
+level until the ``clk`` side has seen it and drops it only then, so that it knows the
+``clk`` side has let it go. After the reset a request is taken only once ``reg_req`` has
+been seen low. The minimum reset lengths are 4 ``clk`` cycles and 3 ``cfg_clk`` cycles,
+enough for the two-flop synchronizers and one cycle in reset. The bridge finishes a
+cancellation on its own after the reset ends and takes no request until it has.
+
+Every register has a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous one. The tiles have no reset. Their registers are flushed by data, and
+their ``tap_q`` loads the identity live set from the ``tap_load`` that follows a reset.
+
+Clocks and modes
+----------------
+
+========= ============= ============== =============================================
+clock     func          shift          source
+========= ============= ============== =============================================
+clk       640 ps        5 ns           port at the north edge centre
+cfg_clk   4 ns          5 ns           port at the north edge, east end
+========= ============= ============== =============================================
+
+======= ========== ============ =================================================
+mode    scan_en    test_mode    use
+======= ========== ============ =================================================
+func    0          0            normal operation
+shift   1          1            scan shift at 200 MHz
+======= ========== ============ =================================================
+
+Clock gates are the kit's ICG cells behind ``xtc_clock_gate``, with the test enable
+tied to ``scan_en``. They gate the tiles' ``D`` (by ``x_en``) and ``tap_q`` (by
+``tap_load``) and the top's ``R_out``. The SRAMs are not scanned and are disabled while
+``test_mode`` is high.
+
+Memories
+--------
+
+================= ====== ================== ===============
+use               count  macro              size
+================= ====== ================== ===============
+output capture    4      fakeram_256x64     16.72 x 42.0 um
+feedback capture  4      fakeram_256x64     16.72 x 42.0 um
+tap bank          1      fakeram7_128x64    16.72 x 21.6 um
+================= ====== ================== ===============
+
+The macros have one port, a typical Liberty view only, and all pins on the left edge on
+M4. The tap bank holds the 4T accumulators and the saved set, one tap pair a word in
+the low half. A word-wide write with no mask would otherwise need a read-modify-write
+for a 32-bit register access. ``fakeram7_128x64`` ships no simulation model, so the
+project has its own for both macros. Timing on them carries an extra 10% derate,
+because they have only a typical view.
+
+Floorplan
+---------
+
+The eight tiles stand in one row across the middle of the die, ``u_tile0`` at the west.
+Input phase ``p`` reaches tiles ``p`` and ``p + 1`` (at T = 2), which are neighbours.
+The top's cells go in a north strip and a south strip across the full width and in an
+east region, which holds the SRAMs in two columns of four with the tap bank on top. The
+west column is flipped (MY) so that both columns face the lane between them. There is no
+narrow column of cells anywhere, because rows shorter than 14 um beside a macro get no
+well taps from the stock command.
+
+The sample and result buses cross the north strip and the tiles, the live set runs along
+the south strip, and the pass-through crosses the tile row on M7. Tiles route on M1 to
+M5 with their supply straps on M5, so M6 and M7 over them belong to the top. The top's
+grid is M8 and M9 straps dropped onto the tiles' M5 straps and onto M5 straps over the
+top's own rows, and its supply pins are the M9 straps.
+
+Utilization at the top is the top's standard-cell area over its placeable area, which
+is the core less the tiles, the SRAMs, their halos and the channels. At the tile it is
+the tile's standard-cell area over its core. Both are measured by the project's own
+floorplan check. The targets are 62% at the top and 68% in the tiles, with channels of
+at most 12 um between tiles.
+
+Timing budgets
+--------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV and 19 ps of uncertainty, hold at
+FF and SS with 8 ps. The external delays of the ports count from the mean clock arrival
+at the port registers.
+
+================================== ============= =========================================
+path                               length        budget
+================================== ============= =========================================
+``in_data`` to ``R_in``            under 60 um   384 ps less uncertainty, setup and OCV
+``R_in``, ``R_prev`` to ``D``      up to 280 um  one cycle, buffered in the north strip
+registered valid to ``x_en`` gates up to 280 um  one cycle less the gate's enable setup
+live set to ``tap_q``              150 um plus   one cycle, along the south strip
+                                   the tile
+``M3`` to ``R_out``                up to 280 um  one cycle, buffered in the north strip
+``R_out`` to ``out_data``          under 60 um   352 ps less margins
+pass-through stage 1 to 2          about 210 um  one cycle on M7, no buffer over the tiles
+================================== ============= =========================================
+
+Skew is at most 120 ps between any two registers of the top and the tiles, so the
+top's tree must reach the tiles' clock pins early by the tiles' own insertion delay.
+Registers on port paths must sit within 5% of the period (32 ps) of their mean arrival
+at every corner, so each port group gets its own branch, budgeted at 25 ps. LVT is the
+main flavour. SLVT is used only on failing paths and must stay under 28% of cells.
+
+Test
+----
+
+Full scan uses the kit's SDFH flops, swapped in after the floorplan, with chains
+stitched by location after global placement. Chains hold at most 500 flops, never mix
+clocks and never end on a synchronizer's first stage. A tile has five chains and the top
+twelve (eleven on ``clk`` and one on ``cfg_clk``), and each has its own scan port.

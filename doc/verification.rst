@@ -1,0 +1,84 @@
+Verification
+============
+
+The block is checked against a Python reference model that is bit exact and cycle exact
+at the ports. The model simulates both clocks edge by edge, including the register
+bridge, so it predicts every output in every cycle. It writes one folder of vectors for
+each testbench run under ``tests/cases/``, and the testbench ``xtc_tb`` plays the
+stimulus into the block and compares every output in every cycle. The model's generator
+is ``model/make_cases.py``, and the vectors are committed with it (``make cases`` writes
+them again, and CI checks that they are unchanged).
+
+Clocks in simulation
+--------------------
+
+The model and the testbench use the same edges, chosen so that no edge of one clock
+meets an edge of the other (the closest pair is 140 ps apart):
+
+========== ============================== ======================================
+clock      rising edge of cycle ``c``     inputs driven, outputs checked
+========== ============================== ======================================
+clk        ``320 + 640 c`` ps             ``640 + 640 c`` ps (falling edge)
+cfg_clk    ``1100 + 4000 c`` ps           ``3100 + 4000 c`` ps (falling edge)
+========== ============================== ======================================
+
+The ``clk`` period comes from the ``+period_ns`` plusarg (0.64). Inputs of cycle 0 are
+also applied at time 0.
+
+Vector files
+------------
+
+Each run folder ``tests/cases/NAME/`` holds five text files. Lines starting with ``#``
+are comments, and the first line of each file says that it is generated.
+
+================ =====================================================================
+file             contents
+================ =====================================================================
+``clk_in.txt``   ``CYCLE SIGNAL VALUE`` for rst_n, in_valid, in_data, fb_valid,
+                 fb_data, rx_in; the value holds from that cycle until the next line
+                 for the signal
+``cfg_in.txt``   the same for cfg_rst_n, reg_req, reg_we, reg_addr, reg_wdata
+``clk_out.txt``  expected out_valid, out_data, rx_out, in the same form
+``cfg_out.txt``  expected reg_ack, reg_rdata
+``run.txt``      ``KEY VALUE`` lines: ``clk_cycles``, ``cfg_cycles`` (the run length),
+                 and keys that a run needs for its figures
+================ =====================================================================
+
+Lines are in cycle order. Values are hexadecimal without a prefix. An expected value of
+``-`` means that the output is not compared from that cycle until its next line (for
+example ``out_data`` before the first output vector after power-up). Every input is
+given in cycle 0.
+
+Runs
+----
+
+=============== ========================================================================
+run             what it covers
+=============== ========================================================================
+workload        24 valid cycles in 25 with the loop running, random samples and
+                ``rx_in``; ``FIGURE subcarrier_gsps``, ``FIGURE latency_cycles``, and the
+                activity for power
+swap            a register swap mid-stream with irregular gaps, and a swap back;
+                ``FIGURE swap_latency_cycles``
+learn_k4        the loop on pair 0 at k = 4, loop delay 40 and FB_DELAY 38, automatic
+                swap, then the loop waits for the monitor on pair 1;
+                ``FIGURE lms_cycles_per_tap`` from PASS_CYCLES
+learn_k15       a manual capture and fit of pair 2 at k = 15 with loop delay 100
+fit_conflicts   capture, fit and load commands during a fit (refused), SAVED accesses
+                that wait for the gap, a swap and a capture read during a fit
+registers       every register and window, reset values, field rules, write-1-to-clear,
+                unmapped addresses, load of the saved set, capture read-back
+gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
+                random taps with the rounding ties and saturation
+arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,
+                each read back
+reset_compute   ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``
+                cycle of a register transfer, during a capture and a fit, and an access
+                in the first cycle after it
+reset_config    ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cycle of a
+                write and of a read, with the master dropping or holding ``reg_req``, a
+                request waiting on the compute reset or on a fit, and an access in the
+                first cycle after it
+reset_both      both resets together at their minimum lengths from the power-up state,
+                in mid-traffic and mid-transfer, and an access right after
+=============== ========================================================================

@@ -1,0 +1,38 @@
+include = "signoff/xtc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/xtc_top/synth.v"
+def = "build/xtc_top/final.def"
+gds = "build/xtc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xtc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xtc_top.shift.sdc"]
+
+# macros
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "xtc_tile"
+lef = "build/xtc_tile/xtc_tile.lef"
+gds = "build/xtc_tile/final.gds"
+lib = { slow = "build/xtc_tile/xtc_tile_ss.lib", fast = "build/xtc_tile/xtc_tile_ff.lib" }
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
