@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Runs the landing checks in two lanes and prints one line a check."""
+
+import subprocess
+import sys
+import threading
+import time
+from pathlib import Path
+
+LOGS = Path("build/ci")
+
+# function lane: model, vectors and the sign-off command's function checks
+FUNCTION = [
+    ("lock", "signoff lock"),
+    ("model", "python3 -m pytest -q model/test_model.py"),
+    ("cases", "make check-cases"),
+    ("function_tile", "make function-tile"),
+    ("function_top", "make function-top"),
+]
+
+# layout lane: the flow at full size, then the early sign-off and the floorplan checks
+LAYOUT = [
+    ("flow_tile", "make place-tile"),
+    ("early_tile", "make early-tile"),
+    ("floorplan_tile", "make check-floorplan-tile"),
+    ("floorplan_check_fails", "make check-floorplan-bad"),
+    ("flow_top", "make place-top"),
+    ("early_top", "make early-top"),
+    ("floorplan_top", "make check-floorplan-top"),
+]
+
+results = {}
+lock = threading.Lock()
+
+
+def run_lane(steps):
+    failed_before = False
+    for name, command in steps:
+        log = LOGS / f"{name}.log"
+        if failed_before and name.startswith(("early", "floorplan")):
+            outcome = "FAIL (its flow stage failed)"
+        else:
+            start = time.time()
+            with open(log, "w") as stream:
+                code = subprocess.call(command, shell=True, stdout=stream, stderr=subprocess.STDOUT)
+            outcome = "PASS" if code == 0 else f"FAIL (exit {code})"
+            outcome += f" in {time.time() - start:.0f} s"
+        if outcome.startswith("FAIL") and name.startswith("flow"):
+            failed_before = True
+        with lock:
+            results[name] = outcome
+            print(f"{name}: {outcome}", flush=True)
+            if outcome.startswith("FAIL") and log.exists():
+                tail = log.read_text(errors="replace").splitlines()[-25:]
+                print("\n".join(f"    {line}" for line in tail), flush=True)
+
+
+def main():
+    LOGS.mkdir(parents=True, exist_ok=True)
+    lanes = [threading.Thread(target=run_lane, args=(steps,)) for steps in (FUNCTION, LAYOUT)]
+    for lane in lanes:
+        lane.start()
+    for lane in lanes:
+        lane.join()
+    passed = sum(outcome.startswith("PASS") for outcome in results.values())
+    failed = len(results) - passed
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
