@@ -398,8 +398,9 @@ Compute reset (``rst_n``), minimum 4 ``clk`` cycles:
 
 Configuration reset (``cfg_rst_n``), minimum 3 ``cfg_clk`` cycles:
 
-- ``reg_ack`` and ``reg_rdata`` go low in the first ``cfg_clk`` cycle in reset and stay
-  low until a later request is acknowledged;
+- ``reg_ack`` and ``reg_rdata`` go low at the end of the first ``cfg_clk`` cycle in
+  reset, like every register of the domain, and stay low until a later request is
+  acknowledged;
 - a request already passed to the ``clk`` side is cancelled if it has not acted yet. The
   bridge holds the request level until the ``clk`` side has seen it, drops it, and waits
   until the ``clk`` side shows both levels low. Only then does it return to idle, which
