@@ -36,12 +36,15 @@ module xtc_output_stage
     end
   end
 
-  // R_out
+  // R_out, held through a reset
   logic output_clk;
+  logic output_load;
+
+  assign output_load = valid_pipe[3] & ~compute_reset;
 
   xtc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (valid_pipe[3]),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
