@@ -1,7 +1,7 @@
 package xtc_pkg;
 
   // sizing
-  localparam int TAPS = 2;
+  localparam int TAPS = 3;
 
   // vector format
   localparam int SUBCARRIERS = 4;
