@@ -226,4 +226,4 @@ Test
 Full scan uses the kit's SDFH flops, swapped in after the floorplan, with chains
 stitched by location after global placement. Chains hold at most 500 flops, never mix
 clocks and never end on a synchronizer's first stage. A tile has five chains and the top
-twelve (eleven on ``clk`` and one on ``cfg_clk``), and each has its own scan port.
+fourteen (thirteen on ``clk`` and one on ``cfg_clk``), and each has its own scan port.

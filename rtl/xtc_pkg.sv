@@ -23,7 +23,7 @@ package xtc_pkg;
 
   // scan
   localparam int TILE_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS = 12;
+  localparam int TOP_SCAN_CHAINS = 14;
   localparam int SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage
