@@ -1,0 +1,23 @@
+# Views of a placed block for the level above: the abstract, or the timing
+# model of one corner, each written in a session of its own
+
+source flow/load.tcl
+read_db $build/placed.odb
+
+if {$::env(VIEW) eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+} else {
+  # The model is written from the functional SDC without its driving cells,
+  # because the clock port's driver would be counted into every arc.
+  set sdc [open constraints/$level.func.sdc]
+  set lines [lsearch -all -inline -not -regexp [split [read $sdc] "\n"] {^\s*set_driving_cell}]
+  close $sdc
+  set view_sdc [open $build/views.$corner.sdc w]
+  puts $view_sdc [join $lines "\n"]
+  close $view_sdc
+
+  read_sdc $build/views.$corner.sdc
+  source $::env(RC_TCL)
+  estimate_parasitics -placement
+  write_timing_model -library_name ${level}_[string tolower $corner] $build/${level}_[string tolower $corner].lib
+}
