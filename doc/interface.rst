@@ -41,11 +41,11 @@ reg_ack        out   cfg_clk   register acknowledge
 reg_rdata      out   cfg_clk   read data, 32 bits
 scan_en        in              scan shift enable, 0 in functional mode
 test_mode      in              test mode, 0 in functional mode
-scan_in[53:0]  in              scan chain inputs
-scan_out[53:0] out             scan chain outputs
+scan_in[61:0]  in              scan chain inputs
+scan_out[61:0] out             scan chain outputs
 ============== ===== ========= ============================================================
 
-The scan chains are 40 tile chains (``scan_in[5P + i]`` is chain ``i`` of tile ``P``)
+The scan chains are 48 tile chains (``scan_in[6P + i]`` is chain ``i`` of tile ``P``)
 and 14 chains of the top (13 on ``clk``, then one on ``cfg_clk``). They are stitched after placement, so in the RTL
 ``scan_out`` is zero and ``scan_in`` is unread.
 

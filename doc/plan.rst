@@ -225,5 +225,5 @@ Test
 
 Full scan uses the kit's SDFH flops, swapped in after the floorplan, with chains
 stitched by location after global placement. Chains hold at most 500 flops, never mix
-clocks and never end on a synchronizer's first stage. A tile has five chains and the top
+clocks and never end on a synchronizer's first stage. A tile has six chains and the top
 fourteen (thirteen on ``clk`` and one on ``cfg_clk``), and each has its own scan port.

@@ -22,7 +22,7 @@ package xtc_pkg;
   localparam int ACCUMULATOR_BITS = 20;
 
   // scan
-  localparam int TILE_SCAN_CHAINS = 5;
+  localparam int TILE_SCAN_CHAINS = 6;
   localparam int TOP_SCAN_CHAINS = 14;
   localparam int SCAN_CHAINS = 8 * TILE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 

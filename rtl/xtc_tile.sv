@@ -1,8 +1,9 @@
 // One output phase of the precompensator.
 // D holds the tile's own phase and the T-1 before it, and tap_q the live tap
-// set, each behind its own clock gate. Every output component is one lane
-// that sums its complex products in carry-save form over M1 and M2 and
-// rounds in M3, so y_data shows the D and tap_q of three cycles earlier.
+// set, already recoded into one-hot radix-4 Booth digits, each behind its own
+// clock gate. Every output component is one lane that sums its complex
+// products in carry-save form over M1 and M2 and rounds in M3, so y_data
+// shows the D and tap_q of three cycles earlier.
 module xtc_tile
   import xtc_pkg::*;
 (
@@ -27,6 +28,9 @@ module xtc_tile
 
   localparam int PARTS = 2;
   localparam int PART_BITS = SAMPLE_BITS / PARTS;
+  localparam int TAP_PARTS = TAP_SET_BITS / PART_BITS;
+  localparam int DIGIT_BITS = 16;
+  localparam int STORED_BITS = DIGIT_BITS - 1;
 
   // source subcarrier of term i of output s: own, then lower, then upper
   function automatic int source(int s, int i);
@@ -54,8 +58,11 @@ module xtc_tile
   // D and tap_q
   logic sample_clk;
   logic tap_clk;
-  logic [TAPS*PHASE_BITS-1:0] d_q;
-  logic [TAP_SET_BITS-1:0]    tap_q;
+  logic [TAPS*PHASE_BITS-1:0]     d_q;
+  logic [DIGIT_BITS*TAP_PARTS-1:0]  tap_digits;
+  logic [STORED_BITS*TAP_PARTS-1:0] tap_stored;
+  logic [STORED_BITS*TAP_PARTS-1:0] tap_q;
+  logic [DIGIT_BITS*TAP_PARTS-1:0]  tap_q_digits;
 
   xtc_clock_gate u_sample_gate (
     .clk         (clk),
@@ -71,25 +78,30 @@ module xtc_tile
     .gated_clk   (tap_clk)
   );
 
+  // The taps are Booth-recoded on their way into tap_q (two gate levels),
+  // so the M1 stage starts from registered digit selects.
+  // The lowest digit never reads plus two, because its window ends in the
+  // implied zero, so that bit is left out of tap_q rather than kept as a
+  // constant flop.
+  for (genvar m = 0; m < TAP_PARTS; m++) begin : tap_part
+    xtc_tile_recode u_recode (
+      .part   (tap_data[PART_BITS*m +: PART_BITS]),
+      .digits (tap_digits[DIGIT_BITS*m +: DIGIT_BITS])
+    );
+
+    assign tap_stored[STORED_BITS*m +: STORED_BITS] = {tap_digits[DIGIT_BITS*m + 2 +: DIGIT_BITS - 2],
+                                                       tap_digits[DIGIT_BITS*m]};
+    assign tap_q_digits[DIGIT_BITS*m +: DIGIT_BITS] = {tap_q[STORED_BITS*m + 1 +: STORED_BITS - 1],
+                                                       1'b0,
+                                                       tap_q[STORED_BITS*m]};
+  end
+
   always_ff @(posedge sample_clk) begin
     d_q <= x_data;
   end
 
   always_ff @(posedge tap_clk) begin
-    tap_q <= tap_data;
-  end
-
-  // negated samples, shared by every product of a sample
-  logic [8:0] negated [TAPS][SUBCARRIERS][PARTS];
-
-  for (genvar t = 0; t < TAPS; t++) begin : slice
-    for (genvar u = 0; u < SUBCARRIERS; u++) begin : subcarrier
-      for (genvar p = 0; p < PARTS; p++) begin : part
-        logic [7:0] sample;
-        assign sample = d_q[PHASE_BITS*t + SAMPLE_BITS*u + PART_BITS*p +: PART_BITS];
-        assign negated[t][u][p] = 9'd0 - {sample[7], sample};
-      end
-    end
+    tap_q <= tap_stored;
   end
 
   // lanes
@@ -98,9 +110,8 @@ module xtc_tile
     localparam int PRODUCTS = 2 * TAPS * SOURCES;
 
     for (genvar p = 0; p < PARTS; p++) begin : part
-      logic [8*PRODUCTS-1:0] multiplicand;
-      logic [9*PRODUCTS-1:0] negated_multiplicand;
-      logic [8*PRODUCTS-1:0] multiplier;
+      logic [8*PRODUCTS-1:0]          multiplicand;
+      logic [DIGIT_BITS*PRODUCTS-1:0] digits;
 
       // Product n = 2 * (TAPS * i + t) + term. Term 0 takes the I sample and
       // term 1 the Q sample, each with the tap part that its output needs.
@@ -110,10 +121,9 @@ module xtc_tile
             localparam int N = 2 * (TAPS * i + t) + term;
             localparam int U = source(s, i);
             localparam int TAP_PART = p ^ term;
-            localparam int TAP_AT = TAP_BITS * (TAPS * path(s, i) + t) + PART_BITS * TAP_PART;
+            localparam int TAP_AT = PARTS * (TAPS * path(s, i) + t) + TAP_PART;
             assign multiplicand[8*N +: 8] = d_q[PHASE_BITS*t + SAMPLE_BITS*U + PART_BITS*term +: PART_BITS];
-            assign negated_multiplicand[9*N +: 9] = negated[t][U][term];
-            assign multiplier[8*N +: 8] = tap_q[TAP_AT +: PART_BITS];
+            assign digits[DIGIT_BITS*N +: DIGIT_BITS] = tap_q_digits[DIGIT_BITS*TAP_AT +: DIGIT_BITS];
           end
         end
       end
@@ -124,8 +134,7 @@ module xtc_tile
       ) u_lane (
         .clk          (clk),
         .multiplicand (multiplicand),
-        .negated      (negated_multiplicand),
-        .multiplier   (multiplier),
+        .digits       (digits),
         .y            (y_data[SAMPLE_BITS*s + PART_BITS*p +: PART_BITS])
       );
     end
