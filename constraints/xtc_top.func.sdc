@@ -72,9 +72,10 @@ set_max_delay 640 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clock crossings
-# Every path between clk and cfg_clk ends on a synchronizer's first stage, and
-# the bridge holds the bus stable while it crosses, so each keeps a bound of
-# one compute cycle and no hold check.
+# The request, seen and acknowledge levels end on synchronizers' first stages.
+# The held request and the read data are stable from before their level rises
+# until the handshake closes, so they are used a cycle or more after they
+# settle. Each path keeps a bound of one compute cycle and no hold check.
 set_max_delay 640 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay 640 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

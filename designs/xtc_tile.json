@@ -3,7 +3,10 @@
   "files": [
     "rtl/xtc_pkg.sv",
     "rtl/xtc_clock_gate.sv",
-    "rtl/xtc_tile*.sv"
+    "rtl/xtc_tile_recode.sv",
+    "rtl/xtc_tile_booth.sv",
+    "rtl/xtc_tile_lane.sv",
+    "rtl/xtc_tile.sv"
   ],
   "inc": [],
   "clocks": [
@@ -23,13 +26,13 @@
       "rtl/xtc_input_stage.sv",
       "rtl/xtc_output_stage.sv",
       "rtl/xtc_passthrough.sv",
-      "rtl/xtc_control.sv",
-      "rtl/xtc_bridge*.sv",
+      "rtl/xtc_bridge.sv",
       "rtl/xtc_reg_file.sv",
       "rtl/xtc_tap_control.sv",
       "rtl/xtc_capture.sv",
-      "rtl/xtc_lms*.sv",
       "rtl/xtc_sequencer.sv",
+      "rtl/xtc_lms_engine.sv",
+      "rtl/xtc_control.sv",
       "rtl/xtc_top.sv",
       "tb/xtc_tb.sv"
     ],

@@ -20,3 +20,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The tile's ports are inner nets of the block: each side of a tile boundary
+# gets 384 ps of the cycle in functional mode (the top's wires across the north
+# strip and the tile row), and the shift budget of the top's test ports.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.384]
+output_ns = [0.0, 0.384]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
