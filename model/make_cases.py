@@ -647,9 +647,10 @@ def swap(bench, plan):
         traffic.random(0.7)
         yield from master.write_taps(second)
 
-        # gap at the swap: the vector before the action cycle is valid, the next two are not
+        # a gap right after the swap: the vectors of cycles s - 1 and s are valid, the next two are not
         swap_cycle = action_cycle(bench.cfg_cycle)
-        traffic.forced.update({swap_cycle - 1: 1, swap_cycle: 0, swap_cycle + 1: 0, swap_cycle + 2: 1})
+        traffic.forced.update({swap_cycle - 1: 1, swap_cycle: 1, swap_cycle + 1: 0, swap_cycle + 2: 0,
+                               swap_cycle + 3: 1})
         bench.keys["swap_request_cfg_cycle"] = bench.cfg_cycle
         yield from master.write(COMMAND, COMMAND_SWAP if measured else 0)
         expect(bench.last_event("action")[1], swap_cycle, "swap action cycle")

@@ -437,7 +437,10 @@ module xtc_tb;
 
     if (reg_ack === 1'b1 && previous_ack !== 1'b1 && request_we === 1'b0 &&
         request_addr === PASS_CYCLES_ADDRESS) begin
-      $display("FIGURE lms_cycles_per_tap %0.1f", real'(reg_rdata) / (4 * TAPS));
+      // PASS_CYCLES reads 0 until the first pass ends, which is no figure
+      if (reg_rdata != 0) begin
+        $display("FIGURE lms_cycles_per_tap %0.1f", real'(reg_rdata) / (4 * TAPS));
+      end
       if (run_value.exists("pass_cycles_ack_cfg_cycle") &&
           cycle == run_value["pass_cycles_ack_cfg_cycle"]) begin
         pass_cycles_read = 1;
