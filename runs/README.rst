@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at SS with 5% OCV and the
+specification's uncertainties, at the stage named; hold is at SS before any clock tree.
+Area is the standard-cell area of the level (tiles and SRAMs not counted at the top).
+The record of each run is in the file that the last column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synthesis, T = 1, 2, 3
+     - ff52e78
+     - tile, top
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     - see record
+     - first_synthesis.rst
+   * - tile, first datapath
+     - 6ec0b23
+     - tile
+     - placement
+     - -19.5
+     - -196
+     - 8.0
+     - not routed
+     - not routed
+     - 3,347
+     - tile_placement.rst
+   * - tile, recoded taps
+     - b43954c
+     - tile
+     - placement
+     - 0.0
+     - 0
+     - 7.6
+     - not routed
+     - not routed
+     - 3,803
+     - tile_placement.rst
+   * - top, first placement
+     - b43954c
+     - top
+     - placement
+     - -462.4
+     - -10,180
+     - 11.5
+     - not routed
+     - not routed
+     - 4,240
+     - top_placement.rst

@@ -1,0 +1,31 @@
+Top placement, first run
+========================
+
+The die is 258.46 x 206.82 um. The tiles stand in one row with 2.16 um channels, and
+the SRAM columns at the south-east face a lane of 14.04 um rows. The north strip has 14
+rows and the south strip 20. The pass-through stages are fenced into bands (stage 1 at
+the north edge, stages 2 and 3 at the south edge), because without the fences the
+placer kept the three stages of a bit together and ``rx_out`` missed by up to 186 ps.
+The floorplan check passes (61.7% of the top's 5,498 um2 of rows at the floorplan
+stage, farthest cell 24.9 um from a tap, 14 chains of at most 430 flops).
+
+Placed slack is -462.4 ps (TNS -10.2 ns). The worst path runs from ``R_in`` (a scan flop
+whose QN drives 36 fF) through slow buffers to ``u_tile3/x_data``:
+
+::
+
+   u_input_stage.sample_data[282]/QN (SDFHx1)    213.3   213.3 ^
+   load_slew10711/Y (BUFx2)                       177.6   390.9 ^
+   _22078_/Y (INVx2)                              264.7   782.1 v
+   load_slew11318/Y (BUFx2)                       211.9   994.0 v
+   u_tile3/x_data[170] (xtc_tile)                   4.8   998.8 v
+   library setup time                                    -84.6
+   slack (VIOLATED)                                     -462.4
+
+The control plane also fails: SRAM read data through the register file's multiplexer
+into the bridge's read hold (-105 ps), the tap bank's write data (-51 ps), the pending
+set (-49 ps) and LMS products (-31 ps). The first group is a placement and buffering
+fault of the long feeder nets, the second needs changes inside the RTL that keep every
+port-visible cycle.
+
+Open: repair also grows the top's cell area, so the placed top is at 77% against 62%.
