@@ -14,6 +14,15 @@ sdc = ["constraints/xtc_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/xtc_tile.shift.sdc"]
 
+# SRAMs of the top, which the testbench around the tile holds
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.sv"]
+
 # scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
