@@ -28,7 +28,7 @@ model = ["sim/macros/fakeram7_128x64.sv"]
 name = "xtc_tile"
 lef = "build/xtc_tile/xtc_tile.lef"
 gds = "build/xtc_tile/final.gds"
-lib = { slow = "build/xtc_tile/xtc_tile_ss.lib", fast = "build/xtc_tile/xtc_tile_ff.lib" }
+lib = { slow = "build/xtc_tile/xtc_tile_ss.lib", typical = "build/xtc_tile/xtc_tile_tt.lib", fast = "build/xtc_tile/xtc_tile_ff.lib" }
 
 # scan is stitched after placement
 [[inserted]]
@@ -36,3 +36,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Test ports in functional mode, where scan_en and test_mode hold them idle:
+# the budgets that the functional SDC gives them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# clocks and asynchronous resets: driver only, their paths are bounded in the SDC
+[[timing.port]]
+name = "*clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
