@@ -3,7 +3,7 @@ Charoite-XTC interface
 
 This is what ``xtc_top`` shows at its ports and registers. It is written so that a
 testbench can be built from it alone. Every figure here is exact unless it says
-otherwise. ``T`` is the number of taps of each path (the package constant ``TAPS``, 2 in
+otherwise. ``T`` is the number of taps of each path (the package constant ``TAPS``, 3 in
 this build).
 
 Cycles

@@ -21,10 +21,10 @@ module xtc_bridge (
   output logic        request_write,
   output logic [9:0]  request_address,
   output logic [31:0] request_data,
-  output logic        in_progress,
   input  logic        action,
   input  logic        action_slow,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+  input  logic [31:0] slow_read_data
 );
 
   typedef enum logic [2:0] {
@@ -156,7 +156,7 @@ module xtc_bridge (
 
   // clk side
   logic request_synced;
-  logic complete;
+  logic in_progress;
 
   xtc_sync u_request_to_clk (
     .clk (clk),
@@ -172,18 +172,23 @@ module xtc_bridge (
   assign request_address = held_address;
   assign request_data    = held_data;
 
-  assign request  = request_synced & ~acknowledge & ~in_progress;
-  assign complete = (action & ~action_slow) | in_progress;
+  assign request = request_synced & ~acknowledge & ~in_progress;
 
-  // Cleared by the handshake alone, never by the compute reset.
+  // Cleared by the handshake alone, never by the compute reset. A read in
+  // progress is never a write, so its SRAM word takes the first select ahead
+  // of the hold register and its path stays short.
   always_ff @(posedge clk) begin
     seen        <= request_synced;
     in_progress <= action & action_slow;
-    if (complete) begin
+    if (in_progress || (action && !action_slow)) begin
       acknowledge <= 1'b1;
-      read_hold   <= request_write ? '0 : read_data;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
+    end
+    if (in_progress) begin
+      read_hold <= slow_read_data;
+    end else if (action && !action_slow) begin
+      read_hold <= request_write ? '0 : read_data;
     end
   end
 

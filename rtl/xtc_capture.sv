@@ -38,9 +38,12 @@ module xtc_capture
   input  logic [1:0]               register_read_sram,
   input  logic [7:0]               register_read_address,
 
-  // words read in the previous cycle
+  // words read in the previous cycle, selected for the loop and raw for the
+  // register file
   output logic [63:0]              output_word,
-  output logic [63:0]              feedback_word
+  output logic [63:0]              feedback_word,
+  output logic [PHASES*32-1:0]     output_words,
+  output logic [PHASES*32-1:0]     feedback_words
 );
 
   localparam int SRAMS = PHASES / 2;
@@ -231,5 +234,10 @@ module xtc_capture
 
   assign output_word   = output_read[read_sram_q];
   assign feedback_word = feedback_read[read_sram_q];
+
+  for (genvar j = 0; j < SRAMS; j++) begin : raw_word
+    assign output_words[64*j +: 64]   = output_read[j];
+    assign feedback_words[64*j +: 64] = feedback_read[j];
+  end
 
 endmodule

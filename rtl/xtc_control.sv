@@ -27,10 +27,10 @@ module xtc_control
   logic        request_write;
   logic [9:0]  request_address;
   logic [31:0] request_data;
-  logic        in_progress;
   logic        action;
   logic        action_slow;
   logic [31:0] read_data;
+  logic [31:0] slow_read_data;
 
   // control fields and commands
   logic       ctrl_loop;
@@ -59,6 +59,8 @@ module xtc_control
   logic [7:0]  loop_capture_address;
   logic [63:0] capture_output_word;
   logic [63:0] capture_feedback_word;
+  logic [PHASES*32-1:0] capture_output_words;
+  logic [PHASES*32-1:0] capture_feedback_words;
 
   // sequencer
   logic        loop_capture;
@@ -68,6 +70,8 @@ module xtc_control
   logic        seed_load;
   logic        seed_write;
   logic [3:0]  seed_index;
+  logic        seed_fetch;
+  logic [3:0]  seed_fetch_index;
   logic        pass_active;
   logic        pass_last;
   logic        fit_result;
@@ -75,15 +79,12 @@ module xtc_control
   logic        load_busy;
   logic        load_read;
   logic [3:0]  load_read_index;
-  logic        load_write;
-  logic [3:0]  load_write_index;
   logic        tap_bank_free;
 
   // tap sets and tap bank
   logic                          swap;
   logic [TAP_SET_BITS-1:0]       pending_taps;
-  logic                          pending_write;
-  logic [3:0]                    pending_index;
+  logic [5*TAPS-1:0]             pending_write;
   logic [PAIR_TAPS*TAP_BITS-1:0] mirror;
   logic                          saved_waiting;
   logic                          saved_access;
@@ -104,58 +105,57 @@ module xtc_control
     .request_write   (request_write),
     .request_address (request_address),
     .request_data    (request_data),
-    .in_progress     (in_progress),
     .action          (action),
     .action_slow     (action_slow),
-    .read_data       (read_data)
+    .read_data       (read_data),
+    .slow_read_data  (slow_read_data)
   );
 
   xtc_reg_file u_reg_file (
-    .clk                   (clk),
-    .compute_reset         (compute_reset),
-    .request               (request),
-    .request_write         (request_write),
-    .request_address       (request_address),
-    .request_data          (request_data[11:0]),
-    .in_progress           (in_progress),
-    .action                (action),
-    .action_slow           (action_slow),
-    .read_data             (read_data),
-    .ctrl_loop             (ctrl_loop),
-    .ctrl_auto             (ctrl_auto),
-    .ctrl_pair             (ctrl_pair),
-    .ctrl_k                (ctrl_k),
-    .ctrl_passes           (ctrl_passes),
-    .fb_delay              (fb_delay),
-    .monitor               (monitor),
-    .loop_advance          (loop_advance),
-    .command_capture       (command_capture),
-    .command_fit           (command_fit),
-    .command_swap          (command_swap),
-    .command_load          (command_load),
-    .capture_busy          (capture_busy),
-    .fit_busy              (fit_busy),
-    .load_busy             (load_busy),
-    .wait_monitor          (wait_monitor),
-    .capture_pair          (capture_pair),
-    .capture_valid         (capture_valid),
-    .fit_result            (fit_result),
-    .swap                  (swap),
-    .pass_cycles           (pass_cycles),
-    .live_taps             (live_taps),
-    .pending_taps          (pending_taps),
-    .pending_write         (pending_write),
-    .pending_index         (pending_index),
-    .tap_bank_free         (tap_bank_free),
-    .saved_waiting         (saved_waiting),
-    .saved_access          (saved_access),
-    .saved_index           (saved_index),
-    .saved_read_data       (saved_read_data),
-    .capture_read          (register_capture_read),
-    .capture_read_sram     (register_capture_sram),
-    .capture_read_address  (register_capture_address),
-    .capture_output_word   (capture_output_word),
-    .capture_feedback_word (capture_feedback_word)
+    .clk                    (clk),
+    .compute_reset          (compute_reset),
+    .request                (request),
+    .request_write          (request_write),
+    .request_address        (request_address),
+    .request_data           (request_data[11:0]),
+    .action                 (action),
+    .action_slow            (action_slow),
+    .read_data              (read_data),
+    .slow_read_data         (slow_read_data),
+    .ctrl_loop              (ctrl_loop),
+    .ctrl_auto              (ctrl_auto),
+    .ctrl_pair              (ctrl_pair),
+    .ctrl_k                 (ctrl_k),
+    .ctrl_passes            (ctrl_passes),
+    .fb_delay               (fb_delay),
+    .monitor                (monitor),
+    .loop_advance           (loop_advance),
+    .command_capture        (command_capture),
+    .command_fit            (command_fit),
+    .command_swap           (command_swap),
+    .command_load           (command_load),
+    .capture_busy           (capture_busy),
+    .fit_busy               (fit_busy),
+    .load_busy              (load_busy),
+    .wait_monitor           (wait_monitor),
+    .capture_pair           (capture_pair),
+    .capture_valid          (capture_valid),
+    .fit_result             (fit_result),
+    .swap                   (swap),
+    .pass_cycles            (pass_cycles),
+    .live_taps              (live_taps),
+    .pending_taps           (pending_taps),
+    .pending_write          (pending_write),
+    .tap_bank_free          (tap_bank_free),
+    .saved_waiting          (saved_waiting),
+    .saved_access           (saved_access),
+    .saved_index            (saved_index),
+    .saved_read_data        (saved_read_data),
+    .capture_read           (register_capture_read),
+    .capture_read_sram      (register_capture_sram),
+    .capture_read_address   (register_capture_address),
+    .capture_output_words   (capture_output_words),
+    .capture_feedback_words (capture_feedback_words)
   );
 
   xtc_tap_control u_tap_control (
@@ -166,10 +166,9 @@ module xtc_control
     .auto_swap      (auto_swap),
     .swap           (swap),
     .register_write (pending_write),
-    .register_index (pending_index),
     .register_data  (request_data),
-    .load_write     (load_write),
-    .load_index     (load_write_index),
+    .load_read      (load_read),
+    .load_index     (load_read_index),
     .load_data      (saved_read_data),
     .fit_result     (fit_result),
     .fit_pair       (capture_pair),
@@ -203,7 +202,9 @@ module xtc_control
     .register_read_sram    (register_capture_sram),
     .register_read_address (register_capture_address),
     .output_word           (capture_output_word),
-    .feedback_word         (capture_feedback_word)
+    .feedback_word         (capture_feedback_word),
+    .output_words          (capture_output_words),
+    .feedback_words        (capture_feedback_words)
   );
 
   xtc_sequencer u_sequencer (
@@ -224,6 +225,8 @@ module xtc_control
     .seed_load        (seed_load),
     .seed_write       (seed_write),
     .seed_index       (seed_index),
+    .seed_fetch       (seed_fetch),
+    .seed_fetch_index (seed_fetch_index),
     .pass_active      (pass_active),
     .pass_last        (pass_last),
     .fit_result       (fit_result),
@@ -231,13 +234,12 @@ module xtc_control
     .load_busy        (load_busy),
     .load_read        (load_read),
     .load_read_index  (load_read_index),
-    .load_write       (load_write),
-    .load_write_index (load_write_index),
     .tap_bank_free    (tap_bank_free)
   );
 
   xtc_lms_engine u_lms_engine (
     .clk                   (clk),
+    .compute_reset         (compute_reset),
     .scan_en               (scan_en),
     .test_mode             (test_mode),
     .live_taps             (live_taps),
@@ -246,6 +248,8 @@ module xtc_control
     .seed_load             (seed_load),
     .seed_write            (seed_write),
     .seed_index            (seed_index),
+    .seed_fetch            (seed_fetch),
+    .seed_fetch_index      (seed_fetch_index),
     .pass_active           (pass_active),
     .pass_last             (pass_last),
     .mirror                (mirror),
@@ -256,6 +260,7 @@ module xtc_control
     .capture_feedback_word (capture_feedback_word),
     .load_read             (load_read),
     .load_index            (load_read_index),
+    .saved_waiting         (saved_waiting),
     .saved_access          (saved_access),
     .saved_write           (request_write),
     .saved_index           (saved_index),

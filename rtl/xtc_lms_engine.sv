@@ -3,13 +3,15 @@
 // accumulator reads in steps 0 to 4T-1 and the 4T writes, each updating its
 // mirror entry, in steps 4T to 8T-1. Two complex multipliers form the error
 // of a sample from the mirror as soon as the previous sample has written the
-// taps they need, and each tap's update then runs through a four-stage
-// pipeline ahead of its write. The tap bank also serves the seed, the load of
-// the saved set and the register port's saved-set accesses.
+// taps they need, and each tap's update then runs through a five-stage
+// pipeline that ends in the tap bank's write-data register. The tap bank also
+// serves the seed, the load of the saved set and the register port's
+// saved-set accesses.
 module xtc_lms_engine
   import xtc_pkg::*;
 (
   input  logic                          clk,
+  input  logic                          compute_reset,
   input  logic                          scan_en,
   input  logic                          test_mode,
 
@@ -20,6 +22,8 @@ module xtc_lms_engine
   input  logic                          seed_load,
   input  logic                          seed_write,
   input  logic [3:0]                    seed_index,
+  input  logic                          seed_fetch,
+  input  logic [3:0]                    seed_fetch_index,
   input  logic                          pass_active,
   output logic                          pass_last,
   output logic [PAIR_TAPS*TAP_BITS-1:0] mirror,
@@ -34,6 +38,7 @@ module xtc_lms_engine
   // saved set
   input  logic                          load_read,
   input  logic [3:0]                    load_index,
+  input  logic                          saved_waiting,
   input  logic                          saved_access,
   input  logic                          saved_write,
   input  logic [3:0]                    saved_index,
@@ -41,17 +46,17 @@ module xtc_lms_engine
   output logic [31:0]                   saved_read_data
 );
 
-  // The schedule holds for TAPS of 2 and 3 only: at 1 the error comes too
-  // late for the first write, and at 4 the first feedback word comes too late
-  // for the window.
+  // The schedule holds for TAPS of 3 only: at 2 the error comes too late for
+  // the first update, and at 4 the first feedback word comes too late for the
+  // window. The capture word is fetched in the error step, after its last use.
   localparam int STEPS = 8 * TAPS;
   localparam int READS = PAIR_TAPS;
   localparam int ERROR_START = 6 * TAPS + 1;
   localparam int ERROR_SLOTS = 2 * TAPS;
-  localparam int UPDATE_START = PAIR_TAPS - 4;
+  localparam int UPDATE_START = PAIR_TAPS - 5;
   localparam int DELAY = PAIR_TAPS - 2;
-  localparam int ERROR_STEP = 3;
-  localparam int FETCH_STEP = 3;
+  localparam int ERROR_STEP = 5;
+  localparam int FETCH_STEP = 5;
   localparam logic [11:0] LAST_SAMPLE = 12'd2047;
 
   // a 16-bit sample or tap, Q over I
@@ -60,56 +65,6 @@ module xtc_lms_engine
     logic signed [7:0] i;
   } complex_t;
 
-  // Radix-4 Booth digits of a sample, {negative, double, single} each. The
-  // operand stages register the digits, so that the product stages only
-  // select partial products and add them.
-  typedef logic [11:0] booth_t;
-
-  function automatic booth_t booth_encode(logic [7:0] value);
-    booth_t digits;
-    logic   upper;
-    logic   middle;
-    logic   lower;
-    for (int k = 0; k < 4; k++) begin
-      upper  = value[2*k+1];
-      middle = value[2*k];
-      lower  = (k == 0) ? 1'b0 : value[2*k-1];
-      digits[3*k+2] = upper;
-      digits[3*k+1] = (upper & ~middle & ~lower) | (~upper & middle & lower);
-      digits[3*k]   = middle ^ lower;
-    end
-    return digits;
-  endfunction
-
-  function automatic booth_t booth_negate(booth_t digits);
-    booth_t negated;
-    negated = digits;
-    for (int k = 0; k < 4; k++) begin
-      negated[3*k+2] = ~digits[3*k+2];
-    end
-    return negated;
-  endfunction
-
-  // multiplicand times the Booth-coded sample, exact in 20 bits
-  function automatic logic signed [19:0] booth_multiply(logic signed [11:0] multiplicand, booth_t digits);
-    logic signed [19:0] total;
-    logic signed [12:0] magnitude;
-    logic signed [12:0] row;
-    total = '0;
-    for (int k = 0; k < 4; k++) begin
-      magnitude = '0;
-      if (digits[3*k]) begin
-        magnitude = 13'(multiplicand);
-      end
-      if (digits[3*k+1]) begin
-        magnitude = {multiplicand, 1'b0};
-      end
-      row   = digits[3*k+2] ? ~magnitude : magnitude;
-      total = total + (20'(row) <<< (2 * k)) + (20'(digits[3*k+2]) << (2 * k));
-    end
-    return total;
-  endfunction
-
   // pass schedule: sample -1 holds the last 8 steps of prefetch
   logic [5:0]  step;
   logic [11:0] sample;
@@ -117,7 +72,7 @@ module xtc_lms_engine
   logic        pass_first;
 
   assign in_samples = ~sample[11];
-  assign pass_first = pass_active && sample == 12'hFFF && step == 6'(STEPS - 8);
+  assign pass_first = pass_active && !in_samples && step == 6'(STEPS - 8);
   assign pass_last  = pass_active && sample == LAST_SAMPLE && step == 6'(STEPS - 1);
 
   always_ff @(posedge clk) begin
@@ -132,19 +87,23 @@ module xtc_lms_engine
     end
   end
 
-  // capture words, one read for every two samples
+  // capture words, one read for every two samples; the in-pass reads and the
+  // word index are registered a cycle ahead, as they stand in the enable and
+  // address paths of the capture SRAMs
   logic [9:0]  fetch_pair;
+  logic        fetch;
   logic        capture_read_q;
   logic [63:0] output_word;
   logic [63:0] feedback_word;
 
-  assign fetch_pair = sample[10:1] + 10'd1;
-  assign capture_read = pass_first
-                      | (pass_active && in_samples && sample[0] && sample != LAST_SAMPLE && step == 6'(FETCH_STEP));
+  assign capture_read         = pass_first | fetch;
   assign capture_read_sram    = fetch_pair[1:0];
   assign capture_read_address = fetch_pair[9:2];
 
   always_ff @(posedge clk) begin
+    fetch_pair     <= sample[10:1] + 10'd1;
+    fetch          <= pass_active && !compute_reset && in_samples && sample[0] && sample != LAST_SAMPLE
+                   && step == 6'(FETCH_STEP - 1);
     capture_read_q <= capture_read;
     if (capture_read_q) begin
       output_word   <= capture_output_word;
@@ -195,10 +154,8 @@ module xtc_lms_engine
   logic        operand_first;
   complex_t    operand_tap_a;
   complex_t    operand_tap_b;
-  booth_t      operand_sample_a_i;
-  booth_t      operand_sample_a_q;
-  booth_t      operand_sample_b_i;
-  booth_t      operand_sample_b_q;
+  complex_t    operand_sample_a;
+  complex_t    operand_sample_b;
 
   assign error_slot_valid = pass_active && (step >= 6'(ERROR_START) || (step == 6'd0 && in_samples));
   assign error_slot = (step == 6'd0) ? 6'(ERROR_SLOTS - 1) : step - 6'(ERROR_START);
@@ -231,30 +188,79 @@ module xtc_lms_engine
     if (error_slot_valid) begin
       operand_tap_a    <= tap_a;
       operand_tap_b    <= tap_b;
-      operand_sample_a_i <= booth_encode(sample_a.i);
-      operand_sample_a_q <= booth_encode(sample_a.q);
-      operand_sample_b_i <= booth_encode(sample_b.i);
-      operand_sample_b_q <= booth_encode(sample_b.q);
+      operand_sample_a <= sample_a;
+      operand_sample_b <= sample_b;
     end
   end
 
+  // Each product is formed in two halves, against the lower four bits of the
+  // sample (unsigned) and the upper four (signed), which the next stage adds.
+  function automatic logic signed [16:0] low_product(logic signed [11:0] factor, logic [3:0] nibble);
+    return 17'(factor * $signed({1'b0, nibble}));
+  endfunction
+
+  function automatic logic signed [16:0] high_product(logic signed [11:0] factor, logic [3:0] nibble);
+    return 17'(factor * $signed(nibble));
+  endfunction
+
   // error products W y, the four real products of each output apart
+  logic               half_valid;
+  logic               half_first;
+  logic signed [12:0] low_a [4];
+  logic signed [12:0] low_b [4];
+  logic signed [11:0] high_a [4];
+  logic signed [11:0] high_b [4];
+
+  always_ff @(posedge clk) begin
+    half_valid <= operand_valid;
+    half_first <= operand_first;
+    low_a[0]   <= 13'(low_product(12'(operand_tap_a.i), operand_sample_a.i[3:0]));
+    low_a[1]   <= 13'(low_product(12'(operand_tap_a.q), operand_sample_a.q[3:0]));
+    low_a[2]   <= 13'(low_product(12'(operand_tap_a.i), operand_sample_a.q[3:0]));
+    low_a[3]   <= 13'(low_product(12'(operand_tap_a.q), operand_sample_a.i[3:0]));
+    low_b[0]   <= 13'(low_product(12'(operand_tap_b.i), operand_sample_b.i[3:0]));
+    low_b[1]   <= 13'(low_product(12'(operand_tap_b.q), operand_sample_b.q[3:0]));
+    low_b[2]   <= 13'(low_product(12'(operand_tap_b.i), operand_sample_b.q[3:0]));
+    low_b[3]   <= 13'(low_product(12'(operand_tap_b.q), operand_sample_b.i[3:0]));
+    high_a[0]  <= 12'(high_product(12'(operand_tap_a.i), operand_sample_a.i[7:4]));
+    high_a[1]  <= 12'(high_product(12'(operand_tap_a.q), operand_sample_a.q[7:4]));
+    high_a[2]  <= 12'(high_product(12'(operand_tap_a.i), operand_sample_a.q[7:4]));
+    high_a[3]  <= 12'(high_product(12'(operand_tap_a.q), operand_sample_a.i[7:4]));
+    high_b[0]  <= 12'(high_product(12'(operand_tap_b.i), operand_sample_b.i[7:4]));
+    high_b[1]  <= 12'(high_product(12'(operand_tap_b.q), operand_sample_b.q[7:4]));
+    high_b[2]  <= 12'(high_product(12'(operand_tap_b.i), operand_sample_b.q[7:4]));
+    high_b[3]  <= 12'(high_product(12'(operand_tap_b.q), operand_sample_b.i[7:4]));
+  end
+
   logic               product_valid;
   logic               product_first;
   logic signed [15:0] product_a [4];
   logic signed [15:0] product_b [4];
 
   always_ff @(posedge clk) begin
-    product_valid <= operand_valid;
-    product_first <= operand_first;
-    product_a[0]  <= 16'(booth_multiply(12'(operand_tap_a.i), operand_sample_a_i));
-    product_a[1]  <= 16'(booth_multiply(12'(operand_tap_a.q), booth_negate(operand_sample_a_q)));
-    product_a[2]  <= 16'(booth_multiply(12'(operand_tap_a.i), operand_sample_a_q));
-    product_a[3]  <= 16'(booth_multiply(12'(operand_tap_a.q), operand_sample_a_i));
-    product_b[0]  <= 16'(booth_multiply(12'(operand_tap_b.i), operand_sample_b_i));
-    product_b[1]  <= 16'(booth_multiply(12'(operand_tap_b.q), booth_negate(operand_sample_b_q)));
-    product_b[2]  <= 16'(booth_multiply(12'(operand_tap_b.i), operand_sample_b_q));
-    product_b[3]  <= 16'(booth_multiply(12'(operand_tap_b.q), operand_sample_b_i));
+    product_valid <= half_valid;
+    product_first <= half_first;
+    for (int k = 0; k < 4; k++) begin
+      product_a[k] <= (16'(high_a[k]) <<< 4) + 16'(low_a[k]);
+      product_b[k] <= (16'(high_b[k]) <<< 4) + 16'(low_b[k]);
+    end
+  end
+
+  // products summed by part of z
+  logic               pair_valid;
+  logic               pair_first;
+  logic signed [16:0] pair_a_i;
+  logic signed [16:0] pair_a_q;
+  logic signed [16:0] pair_b_i;
+  logic signed [16:0] pair_b_q;
+
+  always_ff @(posedge clk) begin
+    pair_valid <= product_valid;
+    pair_first <= product_first;
+    pair_a_i   <= 17'(product_a[0]) - 17'(product_a[1]);
+    pair_a_q   <= 17'(product_a[2]) + 17'(product_a[3]);
+    pair_b_i   <= 17'(product_b[0]) - 17'(product_b[1]);
+    pair_b_q   <= 17'(product_b[2]) + 17'(product_b[3]);
   end
 
   // filter outputs z
@@ -264,17 +270,17 @@ module xtc_lms_engine
   logic signed [19:0] sum_b_q;
 
   always_ff @(posedge clk) begin
-    if (product_valid) begin
-      if (product_first) begin
-        sum_a_i <= 20'(product_a[0]) + 20'(product_a[1]);
-        sum_a_q <= 20'(product_a[2]) + 20'(product_a[3]);
-        sum_b_i <= 20'(product_b[0]) + 20'(product_b[1]);
-        sum_b_q <= 20'(product_b[2]) + 20'(product_b[3]);
+    if (pair_valid) begin
+      if (pair_first) begin
+        sum_a_i <= 20'(pair_a_i);
+        sum_a_q <= 20'(pair_a_q);
+        sum_b_i <= 20'(pair_b_i);
+        sum_b_q <= 20'(pair_b_q);
       end else begin
-        sum_a_i <= sum_a_i + 20'(product_a[0]) + 20'(product_a[1]);
-        sum_a_q <= sum_a_q + 20'(product_a[2]) + 20'(product_a[3]);
-        sum_b_i <= sum_b_i + 20'(product_b[0]) + 20'(product_b[1]);
-        sum_b_q <= sum_b_q + 20'(product_b[2]) + 20'(product_b[3]);
+        sum_a_i <= sum_a_i + 20'(pair_a_i);
+        sum_a_q <= sum_a_q + 20'(pair_a_q);
+        sum_b_i <= sum_b_i + 20'(pair_b_i);
+        sum_b_q <= sum_b_q + 20'(pair_b_q);
       end
     end
   end
@@ -319,8 +325,8 @@ module xtc_lms_engine
   logic [5:0]         update_tap;
   logic signed [11:0] update_error_i;
   logic signed [11:0] update_error_q;
-  booth_t             update_sample_i;
-  booth_t             update_sample_q;
+  logic signed [7:0]  update_sample_i;
+  logic signed [7:0]  update_sample_q;
 
   assign update_tap = step - 6'(UPDATE_START);
 
@@ -335,28 +341,54 @@ module xtc_lms_engine
           update_error_q <= error_b_q;
         end
         if (i / TAPS == 0 || i / TAPS == 2) begin
-          update_sample_i <= booth_encode(update_window_a[i % TAPS].i);
-          update_sample_q <= booth_encode(update_window_a[i % TAPS].q);
+          update_sample_i <= update_window_a[i % TAPS].i;
+          update_sample_q <= update_window_a[i % TAPS].q;
         end else begin
-          update_sample_i <= booth_encode(update_window_b[i % TAPS].i);
-          update_sample_q <= booth_encode(update_window_b[i % TAPS].q);
+          update_sample_i <= update_window_b[i % TAPS].i;
+          update_sample_q <= update_window_b[i % TAPS].q;
         end
       end
     end
   end
 
-  // real products of P = e conj(g)
+  // real products of P = e conj(g), in halves as for the error
+  logic signed [16:0] low_ii;
+  logic signed [16:0] low_qq;
+  logic signed [16:0] low_qi;
+  logic signed [16:0] low_iq;
+  logic signed [15:0] high_ii;
+  logic signed [15:0] high_qq;
+  logic signed [15:0] high_qi;
+  logic signed [15:0] high_iq;
+
+  always_ff @(posedge clk) begin
+    low_ii  <= low_product(update_error_i, update_sample_i[3:0]);
+    low_qq  <= low_product(update_error_q, update_sample_q[3:0]);
+    low_qi  <= low_product(update_error_q, update_sample_i[3:0]);
+    low_iq  <= low_product(update_error_i, update_sample_q[3:0]);
+    high_ii <= 16'(high_product(update_error_i, update_sample_i[7:4]));
+    high_qq <= 16'(high_product(update_error_q, update_sample_q[7:4]));
+    high_qi <= 16'(high_product(update_error_q, update_sample_i[7:4]));
+    high_iq <= 16'(high_product(update_error_i, update_sample_q[7:4]));
+  end
+
   logic signed [19:0] product_ii;
   logic signed [19:0] product_qq;
   logic signed [19:0] product_qi;
   logic signed [19:0] product_iq;
 
   always_ff @(posedge clk) begin
-    product_ii <= booth_multiply(update_error_i, update_sample_i);
-    product_qq <= booth_multiply(update_error_q, update_sample_q);
-    product_qi <= booth_multiply(update_error_q, update_sample_i);
-    product_iq <= booth_multiply(update_error_i, update_sample_q);
+    product_ii <= (20'(high_ii) <<< 4) + 20'(low_ii);
+    product_qq <= (20'(high_qq) <<< 4) + 20'(low_qq);
+    product_qi <= (20'(high_qi) <<< 4) + 20'(low_qi);
+    product_iq <= (20'(high_iq) <<< 4) + 20'(low_iq);
   end
+
+  logic signed [20:0] update_product_i;
+  logic signed [20:0] update_product_q;
+
+  assign update_product_i = 21'(product_ii) + 21'(product_qq);
+  assign update_product_q = 21'(product_qi) - 21'(product_iq);
 
   // D = (P + 2^(k-5)) >> (k-4): P shifted here, the rounding bit kept for
   // the carry of the accumulator's adder
@@ -375,12 +407,6 @@ module xtc_lms_engine
   function automatic logic round_bit(logic signed [20:0] product, logic [3:0] amount);
     return (amount != 4'd0) && product[{1'b0, amount - 4'd1}];
   endfunction
-
-  logic signed [20:0] update_product_i;
-  logic signed [20:0] update_product_q;
-
-  assign update_product_i = 21'(product_ii) + 21'(product_qq);
-  assign update_product_q = 21'(product_qi) - 21'(product_iq);
 
   always_ff @(posedge clk) begin
     shifted_i <= update_product_i >>> shift;
@@ -426,11 +452,8 @@ module xtc_lms_engine
   logic [39:0]        accumulator_old;
 
   assign accumulator_old = accumulator_delay[DELAY-1];
-
-  always_ff @(posedge clk) begin
-    new_i <= accumulate(accumulator_old[19:0], shifted_i, round_i);
-    new_q <= accumulate(accumulator_old[39:20], shifted_q, round_q);
-  end
+  assign new_i = accumulate(accumulator_old[19:0], shifted_i, round_i);
+  assign new_q = accumulate(accumulator_old[39:20], shifted_q, round_q);
 
   // tap in use: (A + 2048) >> 12 saturated to 8 bits
   function automatic logic [7:0] rounded_tap(logic [8:0] upper);
@@ -447,45 +470,69 @@ module xtc_lms_engine
   logic       bank_enable;
   logic       bank_write;
   logic [6:0] bank_address;
-  logic [63:0] bank_write_data;
   logic [63:0] bank_read_word;
-  complex_t    seed_tap;
 
   assign pass_read  = pass_active && in_samples && step < 6'(READS);
   assign pass_write = pass_active && in_samples && step >= 6'(READS);
   assign write_tap  = step - 6'(READS);
 
   always_comb begin
-    seed_tap = mirror_tap[0];
-    for (int i = 0; i < PAIR_TAPS; i++) begin
-      if (seed_index == 4'(i)) begin
-        seed_tap = mirror_tap[i];
-      end
-    end
-  end
-
-  always_comb begin
-    bank_write      = 1'b0;
-    bank_address    = 7'(step);
-    bank_write_data = {24'd0, new_q, new_i};
+    bank_write   = 1'b0;
+    bank_address = 7'(step);
     if (pass_write) begin
       bank_write   = 1'b1;
       bank_address = 7'(write_tap);
     end
     if (seed_write) begin
-      bank_write      = 1'b1;
-      bank_address    = 7'(seed_index);
-      bank_write_data = {24'd0, seed_tap.q, 12'd0, seed_tap.i, 12'd0};
+      bank_write   = 1'b1;
+      bank_address = 7'(seed_index);
     end
     if (load_read) begin
       bank_address = {3'b100, load_index};
     end
     if (saved_access) begin
-      bank_write      = saved_write;
-      bank_address    = {3'b100, saved_index};
-      bank_write_data = {32'd0, saved_data};
+      bank_write   = saved_write;
+      bank_address = {3'b100, saved_index};
     end
   end
+
+  // The engine's write data and its turn on the port are registered in the
+  // cycle before the write, because the macro's input setup is long. The
+  // held data of a saved-set write is selected by its waiting request alone.
+  logic        pass_write_next;
+  logic        pass_write_soon;
+  complex_t    pair_live_tap [PAIR_TAPS];
+  complex_t    fetch_tap;
+  logic [39:0] write_data;
+  logic        write_turn;
+  logic [39:0] bank_write_data;
+
+  assign pass_write_soon = pass_active && !compute_reset && in_samples
+                         && step >= 6'(READS - 2) && step < 6'(STEPS - 2);
+
+  always_comb begin
+    fetch_tap = mirror_tap[0];
+    for (int i = 0; i < PAIR_TAPS; i++) begin
+      if (seed_fetch_index == 4'(i)) begin
+        fetch_tap = mirror_tap[i];
+      end
+    end
+    if (seed_load) begin
+      fetch_tap = pair_live_tap[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_write_next <= pass_write_soon;
+    write_turn      <= (pass_write_next | seed_fetch) & ~compute_reset;
+    if (pass_write_next) begin
+      write_data <= {new_q, new_i};
+    end else if (seed_fetch) begin
+      write_data <= {fetch_tap.q, 12'd0, fetch_tap.i, 12'd0};
+    end
+  end
+
+  assign bank_write_data = (saved_waiting && !write_turn) ? {8'd0, saved_data} : write_data;
 
   assign bank_enable = (pass_read | pass_write | seed_write | load_read | saved_access) & ~test_mode;
 
@@ -494,7 +541,7 @@ module xtc_lms_engine
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_write_data),
+    .write_data ({24'd0, bank_write_data}),
     .read_data  (bank_read_word)
   );
 
@@ -538,6 +585,7 @@ module xtc_lms_engine
       endcase
     end
 
+    assign pair_live_tap[i] = live_tap;
     assign entry_write = pass_write && write_tap == 6'(i);
 
     xtc_clock_gate u_gate (
@@ -551,7 +599,7 @@ module xtc_lms_engine
       if (seed_load) begin
         entry <= live_tap;
       end else begin
-        entry <= {rounded_tap(new_q[19:11]), rounded_tap(new_i[19:11])};
+        entry <= {rounded_tap(write_data[39:31]), rounded_tap(write_data[19:11])};
       end
     end
 

@@ -4,6 +4,8 @@
 // COMMAND writes into accepted or refused commands and forms the read value.
 // A read of SAVED, or of CAP_LOW or CAP_HIGH while neither a capture nor a
 // fit is busy, takes its data from the SRAM in the cycle after the action.
+// The address is decoded into flops every cycle, so that the action, the
+// write enables and the read multiplexers start from registers.
 module xtc_reg_file
   import xtc_pkg::*;
 (
@@ -15,10 +17,10 @@ module xtc_reg_file
   input  logic                    request_write,
   input  logic [9:0]              request_address,
   input  logic [11:0]             request_data,
-  input  logic                    in_progress,
   output logic                    action,
   output logic                    action_slow,
   output logic [31:0]             read_data,
+  output logic [31:0]             slow_read_data,
 
   // control fields
   output logic                    ctrl_loop,
@@ -50,8 +52,7 @@ module xtc_reg_file
   // tap sets
   input  logic [TAP_SET_BITS-1:0] live_taps,
   input  logic [TAP_SET_BITS-1:0] pending_taps,
-  output logic                    pending_write,
-  output logic [3:0]              pending_index,
+  output logic [5*TAPS-1:0]       pending_write,
 
   // saved set in the tap bank
   input  logic                    tap_bank_free,
@@ -64,60 +65,74 @@ module xtc_reg_file
   output logic                    capture_read,
   output logic [1:0]              capture_read_sram,
   output logic [7:0]              capture_read_address,
-  input  logic [63:0]             capture_output_word,
-  input  logic [63:0]             capture_feedback_word
+  input  logic [PHASES*32-1:0]    capture_output_words,
+  input  logic [PHASES*32-1:0]    capture_feedback_words
 );
 
   localparam int WORDS = 5 * TAPS;
   localparam logic [31:0] ID_VALUE = 32'h5854_4300 | 32'(TAPS);
 
   // address decode
-  logic [4:0] window_index;
-  logic       in_window;
-  logic       select_id;
-  logic       select_ctrl;
-  logic       select_fb_delay;
-  logic       select_monitor;
-  logic       select_command;
-  logic       select_status;
-  logic       select_pass_cycles;
-  logic       select_cap_index;
-  logic       select_cap_low;
-  logic       select_cap_high;
-  logic       select_pending;
-  logic       select_live;
-  logic       select_saved;
+  // The held request is stable from before the synchronized request rises
+  // until the handshake closes. Its decode is registered while no request is
+  // seen and holds while one is, so it is valid whenever the request is.
+  logic [4:0]       window_index;
+  logic             in_window;
+  logic             select_id;
+  logic             select_ctrl;
+  logic             select_fb_delay;
+  logic             select_monitor;
+  logic             select_command;
+  logic             select_status;
+  logic             select_pass_cycles;
+  logic             select_cap_index;
+  logic             select_cap_low;
+  logic             select_cap_high;
+  logic             select_saved;
+  logic [WORDS-1:0] select_pending_word;
+  logic [WORDS-1:0] select_live_word;
+  logic             write_q;
+  logic [3:0]       index_q;
 
-  assign window_index       = request_address[4:0];
-  assign in_window          = window_index < 5'(WORDS);
-  assign select_id          = request_address == 10'h000;
-  assign select_ctrl        = request_address == 10'h001;
-  assign select_fb_delay    = request_address == 10'h002;
-  assign select_monitor     = request_address == 10'h003;
-  assign select_command     = request_address == 10'h004;
-  assign select_status      = request_address == 10'h005;
-  assign select_pass_cycles = request_address == 10'h006;
-  assign select_cap_index   = request_address == 10'h008;
-  assign select_cap_low     = request_address == 10'h009;
-  assign select_cap_high    = request_address == 10'h00A;
-  assign select_pending     = request_address[9:5] == 5'b00010 && in_window;
-  assign select_live        = request_address[9:5] == 5'b00011 && in_window;
-  assign select_saved       = request_address[9:5] == 5'b00100 && in_window;
+  assign window_index = request_address[4:0];
+  assign in_window    = window_index < 5'(WORDS);
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      select_id          <= request_address == 10'h000;
+      select_ctrl        <= request_address == 10'h001;
+      select_fb_delay    <= request_address == 10'h002;
+      select_monitor     <= request_address == 10'h003;
+      select_command     <= request_address == 10'h004;
+      select_status      <= request_address == 10'h005;
+      select_pass_cycles <= request_address == 10'h006;
+      select_cap_index   <= request_address == 10'h008;
+      select_cap_low     <= request_address == 10'h009;
+      select_cap_high    <= request_address == 10'h00A;
+      select_saved       <= request_address[9:5] == 5'b00100 && in_window;
+      for (int i = 0; i < WORDS; i++) begin
+        select_pending_word[i] <= request_address == 10'h040 + 10'(i);
+        select_live_word[i]    <= request_address == 10'h060 + 10'(i);
+      end
+      write_q <= request_write;
+      index_q <= window_index[3:0];
+    end
+  end
 
   // action cycle
   logic loop_owns_capture;
   logic capture_word_read;
 
   assign loop_owns_capture = capture_busy | fit_busy;
-  assign capture_word_read = (select_cap_low | select_cap_high) & ~request_write & ~loop_owns_capture;
+  assign capture_word_read = (select_cap_low | select_cap_high) & ~write_q & ~loop_owns_capture;
 
   assign action        = request & ~compute_reset & (~select_saved | tap_bank_free);
-  assign action_slow   = (select_saved & ~request_write) | capture_word_read;
+  assign action_slow   = (select_saved & ~write_q) | capture_word_read;
   assign saved_waiting = request & select_saved;
 
   logic write_action;
 
-  assign write_action = action & request_write;
+  assign write_action = action & write_q;
 
   // registers
   logic [9:0]  fb_delay_q;
@@ -227,11 +242,10 @@ module xtc_reg_file
   end
 
   // tap set windows
-  assign pending_write = write_action & select_pending;
-  assign pending_index = window_index[3:0];
+  assign pending_write = {WORDS{request & ~compute_reset & write_q}} & select_pending_word;
 
   assign saved_access = action & select_saved;
-  assign saved_index  = window_index[3:0];
+  assign saved_index  = index_q;
 
   // capture read-back
   assign capture_read         = action & capture_word_read;
@@ -240,69 +254,48 @@ module xtc_reg_file
 
   // read value in the action cycle
   logic [31:0] status_value;
-  logic [31:0] fast_value;
 
   assign status_value = {8'd0, swaps, 6'd0, fit_done, refused,
                          1'b0, capture_valid, capture_pair, wait_monitor, load_busy, fit_busy, capture_busy};
 
   always_comb begin
-    fast_value = '0;
-    if (select_id) begin
-      fast_value = ID_VALUE;
-    end
-    if (select_ctrl) begin
-      fast_value = {20'd0, ctrl_passes, ctrl_k, ctrl_pair, ctrl_auto, ctrl_loop};
-    end
-    if (select_fb_delay) begin
-      fast_value = {22'd0, fb_delay_q};
-    end
-    if (select_monitor) begin
-      fast_value = {30'd0, monitor_q};
-    end
-    if (select_status) begin
-      fast_value = status_value;
-    end
-    if (select_pass_cycles) begin
-      fast_value = {16'd0, pass_cycles};
-    end
-    if (select_cap_index) begin
-      fast_value = {21'd0, cap_index};
-    end
+    read_data = '0;
+    read_data |= {32{select_id}} & ID_VALUE;
+    read_data |= {32{select_ctrl}} & {20'd0, ctrl_passes, ctrl_k, ctrl_pair, ctrl_auto, ctrl_loop};
+    read_data |= {32{select_fb_delay}} & {22'd0, fb_delay_q};
+    read_data |= {32{select_monitor}} & {30'd0, monitor_q};
+    read_data |= {32{select_status}} & status_value;
+    read_data |= {32{select_pass_cycles}} & {16'd0, pass_cycles};
+    read_data |= {32{select_cap_index}} & {21'd0, cap_index};
     for (int i = 0; i < WORDS; i++) begin
-      if (select_pending && window_index == 5'(i)) begin
-        fast_value = pending_taps[32*i +: 32];
-      end
-      if (select_live && window_index == 5'(i)) begin
-        fast_value = live_taps[32*i +: 32];
-      end
+      read_data |= {32{select_pending_word[i]}} & pending_taps[32*i +: 32];
+      read_data |= {32{select_live_word[i]}} & live_taps[32*i +: 32];
     end
   end
 
   // source of a read that completes in the next cycle
-  logic slow_from_saved;
-  logic slow_from_feedback;
-  logic slow_high_half;
-  logic [63:0] slow_capture_word;
+  // The SRAM words arrive late, so each source has its own one-hot select
+  // flop, set in the action cycle, and the words meet in a single AND-OR.
+  // capture word s: SRAM s / 4, feedback set if bit 1, high half if bit 0
+  logic                slow_saved;
+  logic [2*PHASES-1:0] slow_capture;
 
   always_ff @(posedge clk) begin
     if (action && action_slow) begin
-      slow_from_saved    <= select_saved;
-      slow_from_feedback <= cap_index[10];
-      slow_high_half     <= select_cap_high;
+      slow_saved <= select_saved;
+      for (int s = 0; s < 2 * PHASES; s++) begin
+        slow_capture[s] <= ~select_saved & {cap_index[9:8], cap_index[10], select_cap_high} == 4'(s);
+      end
     end
   end
 
-  assign slow_capture_word = slow_from_feedback ? capture_feedback_word : capture_output_word;
-
   always_comb begin
-    if (!in_progress) begin
-      read_data = fast_value;
-    end else if (slow_from_saved) begin
-      read_data = saved_read_data;
-    end else if (slow_high_half) begin
-      read_data = slow_capture_word[63:32];
-    end else begin
-      read_data = slow_capture_word[31:0];
+    slow_read_data = {32{slow_saved}} & saved_read_data;
+    for (int j = 0; j < PHASES / 2; j++) begin
+      slow_read_data |= {32{slow_capture[4*j]}} & capture_output_words[64*j +: 32];
+      slow_read_data |= {32{slow_capture[4*j + 1]}} & capture_output_words[64*j + 32 +: 32];
+      slow_read_data |= {32{slow_capture[4*j + 2]}} & capture_feedback_words[64*j +: 32];
+      slow_read_data |= {32{slow_capture[4*j + 3]}} & capture_feedback_words[64*j + 32 +: 32];
     end
   end
 

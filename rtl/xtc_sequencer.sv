@@ -30,6 +30,8 @@ module xtc_sequencer
   output logic        seed_load,
   output logic        seed_write,
   output logic [3:0]  seed_index,
+  output logic        seed_fetch,
+  output logic [3:0]  seed_fetch_index,
   output logic        pass_active,
   input  logic        pass_last,
   output logic        fit_result,
@@ -39,8 +41,6 @@ module xtc_sequencer
   output logic        load_busy,
   output logic        load_read,
   output logic [3:0]  load_read_index,
-  output logic        load_write,
-  output logic [3:0]  load_write_index,
 
   // tap bank
   output logic        tap_bank_free
@@ -116,12 +116,14 @@ module xtc_sequencer
     end
   end
 
-  assign fit_busy    = state != IDLE;
-  assign seed_load   = state == SEED && seed_count == 5'd0;
-  assign seed_write  = state == SEED && seed_count != 5'd0;
-  assign seed_index  = 4'(seed_count - 5'd1);
-  assign pass_active = state == PASS;
-  assign fit_result  = state == RESULT;
+  assign fit_busy         = state != IDLE;
+  assign seed_load        = state == SEED && seed_count == 5'd0;
+  assign seed_write       = state == SEED && seed_count != 5'd0;
+  assign seed_index       = 4'(seed_count - 5'd1);
+  assign seed_fetch       = state == SEED && seed_count < 5'(PAIR_TAPS);
+  assign seed_fetch_index = seed_count[3:0];
+  assign pass_active      = state == PASS;
+  assign fit_result       = state == RESULT;
 
   // measured length of each pass
   logic [15:0] pass_count;
@@ -176,10 +178,8 @@ module xtc_sequencer
     end
   end
 
-  assign load_read        = load_busy && load_count < 4'(WORDS);
-  assign load_read_index  = load_count;
-  assign load_write       = load_busy && load_count != 4'd0;
-  assign load_write_index = load_count - 4'd1;
+  assign load_read       = load_busy && load_count < 4'(WORDS);
+  assign load_read_index = load_count;
 
   assign tap_bank_free = ~load_busy & (~fit_busy | state == GAP);
 

@@ -3,6 +3,8 @@
 // raises tap_load in the next one, as does every cycle of the compute reset.
 // The pending set is written per register word by the register port, the
 // load of the saved set and the result of a fit, in that order of priority.
+// Each word's write enables are flops or come straight from flops, and the
+// saved word, which arrives late from the tap bank, takes the last select.
 module xtc_tap_control
   import xtc_pkg::*;
 (
@@ -16,10 +18,9 @@ module xtc_tap_control
   output logic                          swap,
 
   // pending writes
-  input  logic                          register_write,
-  input  logic [3:0]                    register_index,
+  input  logic [PATHS*TAPS/2-1:0]       register_write,
   input  logic [31:0]                   register_data,
-  input  logic                          load_write,
+  input  logic                          load_read,
   input  logic [3:0]                    load_index,
   input  logic [31:0]                   load_data,
   input  logic                          fit_result,
@@ -116,32 +117,46 @@ module xtc_tap_control
     end
   end
 
+  // load writes, a cycle after the read of their saved word
+  logic [WORDS-1:0] load_write;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < WORDS; i++) begin
+      load_write[i] <= ~compute_reset & load_read & load_index == 4'(i);
+    end
+  end
+
   // pending set, one clock gate per register word
   for (genvar i = 0; i < WORDS; i++) begin : pending_word
-    logic        word_register;
     logic        word_load;
     logic        word_clk;
+    logic [31:0] word_fill;
     logic [31:0] word;
 
-    assign word_register = register_write && register_index == 4'(i);
-    assign word_load     = load_write && load_index == 4'(i);
+    assign word_load = load_write[i] & ~register_write[i] & ~compute_reset;
 
     xtc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (compute_reset | word_register | word_load | fit_result),
+      .enable      (compute_reset | register_write[i] | load_write[i] | fit_result),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
-    always_ff @(posedge word_clk) begin
+    always_comb begin
       if (compute_reset) begin
-        word <= IDENTITY[32*i +: 32];
-      end else if (word_register) begin
-        word <= register_data;
-      end else if (word_load) begin
+        word_fill = IDENTITY[32*i +: 32];
+      end else if (register_write[i]) begin
+        word_fill = register_data;
+      end else begin
+        word_fill = result_taps[32*i +: 32];
+      end
+    end
+
+    always_ff @(posedge word_clk) begin
+      if (word_load) begin
         word <= load_data;
       end else begin
-        word <= result_taps[32*i +: 32];
+        word <= word_fill;
       end
     end
 
