@@ -958,6 +958,8 @@ def gaps(bench, plan):
     master = Master(bench)
     rng = random.Random(bench.rng.getrandbits(32))
     general = random_entries(rng, bench.taps, direct=(20, 110), spread=40, cross=40)
+    # main taps rotated by about 180 degrees give the negative Booth digits
+    rotated = random_entries(rng, bench.taps, direct=(-90, -40), spread=40, cross=24)
     rails = entries_from(bench.taps, {
         0: [(32, 32)],
         1: [(-32, 0), (32, 0)],
@@ -979,6 +981,13 @@ def gaps(bench, plan):
         traffic.run_program(program)
         yield from master.write_taps(rails)
         yield lambda: traffic.mode == "idle"
+        yield from master.write(COMMAND, COMMAND_SWAP)
+        traffic.run_program(program)
+        yield lambda: traffic.mode == "idle"
+
+        # signal-like samples, so that few sums saturate and every product shows
+        traffic.uniform = False
+        yield from master.write_taps(rotated)
         yield from master.write(COMMAND, COMMAND_SWAP)
         traffic.run_program(program)
         yield lambda: traffic.mode == "idle"
