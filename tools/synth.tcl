@@ -29,7 +29,12 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 set_thread_count $::env(SYNTH_THREADS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# The stages guide the equivalence check and leave the netlist as it is.
+if {[info exists ::env(SYNTH_STAGES)]} {
+  synthesize -stages $::env(SYNTH_STAGES)
+} else {
+  synthesize
+}
 
 # results
 write_netlist $out/synth.v

@@ -10,3 +10,6 @@ LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
 # versions, mixed into every stage's stamp
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
+
+# simulation: the four-state simulator, compiling and running in one call
+SIMULATION = poppy sim
