@@ -130,6 +130,12 @@ check-floorplan-bad:
 	  > $(BUILD)/floorplan_bad/check.log 2>&1
 	@grep FAIL $(BUILD)/floorplan_bad/check.log
 
+# Global route of a placed level, a diagnostic of congestion that no later
+# stage reads yet
+groute-%: $(BUILD)/xtc_%/placed.odb
+	$(call run,$(BUILD)/xtc_$*/groute.log,$(call layout_env,xtc_$*) $(LAYOUT) flow/global_route.tcl)
+	@grep -E '^Total|overflow' $(BUILD)/xtc_$*/groute.log | tail -4
+
 # pictures of the placed levels
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 

@@ -7,6 +7,12 @@ source $::env(RC_TCL)
 set_dont_use $::env(LAYOUT_DONT_USE)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# The platform's signal wire is a mean over all layers. Where a level's long
+# nets are planned on upper layers, they are estimated on those.
+if {[info exists wire_layers]} {
+  set_wire_rc -signal -layers $wire_layers
+}
+
 # A buffer at every port that switches. Port buffering and repair leave the
 # nets of ports under case analysis alone, so the test enables are freed
 # until the design rules are repaired, and get a buffer tree then.
@@ -17,12 +23,88 @@ buffer_ports -buffer_cell $port_buffer
 # put it. Swaps to SLVT closed timing too, but took the share to 40%.
 set_opt_config -keep_sizing_vt 1
 global_placement -timing_driven -density $place_density
+
+# Global placement leaves some cells over a row of blocks, and legalization
+# then drops each wherever it finds room, often on the far side from its
+# loads, so that its nets cross the row unbuffered. Each such cell is moved
+# first to the edge of the row on the side of its nets.
+if {[info exists row_blocks]} {
+  set block [ord::get_db_block]
+  set west 1e12
+  set east -1e12
+  set low 1e12
+  set high -1e12
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $row_blocks} {
+      set box [$inst getBBox]
+      set west [expr {min($west, [$box xMin])}]
+      set east [expr {max($east, [$box xMax])}]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $west || $x >= $east || $y < $low || $y >= $high} {
+      continue
+    }
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          set sum [expr {$sum + [lindex [[$other getInst] getLocation] 1]}]
+          incr count
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set sum [expr {$sum + [[$bterm getBBox] yMin]}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    if {$sum / $count > ($low + $high) / 2} {
+      $inst setLocation $x $high
+    } else {
+      $inst setLocation $x [expr {$low - [$master getHeight]}]
+    }
+    incr moved
+  }
+  puts "place: $moved cells moved off the row of [join $row_blocks]"
+}
+
 source flow/scan_stitch.tcl
 
+# design rules, legalized before timing repair so that it sees the cells
+# where they stay
+set repair_args {}
+if {[info exists max_wire_length]} {
+  set repair_args [list -max_wire_length $max_wire_length]
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_args
+detailed_placement
+
+# timing
+estimate_parasitics -placement
 set_case_analysis 0 [get_ports $test_enables]
 repair_timing -setup -skip_vt_swap
+detailed_placement
+
+# what legalization and timing repair left of the design rules
+estimate_parasitics -placement
+repair_design {*}$repair_args
 detailed_placement
 check_placement
 

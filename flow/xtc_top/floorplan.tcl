@@ -187,7 +187,7 @@ puts "top: $row_count rows"
 # The pass-through crosses the tile row between its first and second stage,
 # so each stage keeps to a band of rows at the outer edge of its strip, sized
 # for its registers. The band's rows are reserved for them as a fence.
-foreach {name strip edge patterns} $unit_bands {
+foreach {name strip edge density patterns} $unit_bands {
   set members {}
   set area 0.0
   foreach inst [$block getInsts] {
@@ -205,7 +205,7 @@ foreach {name strip edge patterns} $unit_bands {
     }
   }
   lassign [dict get $regions $strip] x1 y1 x2 y2
-  set rows [expr {int(ceil($area / ($unit_band_density * ($x2 - $x1) * $row_height)))}]
+  set rows [expr {int(ceil($area / ($density * ($x2 - $x1) * $row_height)))}]
   if {$edge eq "top"} {
     set y1 [expr {$y2 - $rows * $row_height}]
   } else {

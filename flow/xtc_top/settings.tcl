@@ -7,7 +7,7 @@ set aspect_ratio 1.25
 set core_margin 0.54
 set macro_halo 1.08
 set tile_halo_y 0.54
-set north_share 0.4
+set north_share 0.5
 
 # Tiles and SRAMs stand on a 0.432 um grid, a common multiple of the site and
 # of the M3 and M5 pitches, so that every copy of the tile meets the top's
@@ -21,12 +21,13 @@ set sram_east_column {*u_feedback.u_macro}
 set sram_gap 0.48
 set lane_rows 14.04
 
-# pass-through stages in bands of their strips, away from the tile row
+# Pass-through stages in bands of their strips, away from the tile row, each
+# with the density of its registers. The first stage drives the 210 um crossing
+# of the tile row, so its band keeps room for a strong driver at every flop.
 set unit_bands {
-  rx_first north top {u_passthrough.stage1*}
-  rx_last south bottom {u_passthrough.stage2* u_passthrough.rx_out*}
+  rx_first north top 0.6 {u_passthrough.stage1*}
+  rx_last south bottom 0.7 {u_passthrough.stage2* u_passthrough.rx_out*}
 }
-set unit_band_density 0.7
 
 # routing
 set min_routing_layer M2
@@ -72,4 +73,16 @@ set scan_no_tail {*u_reset_sync.stage1* *u_cfg_reset.stage1* *_to_cfg.stage1* *_
 # placement
 set port_buffer BUFx2_ASAP7_75t_L
 set test_enables {scan_en test_mode}
-set place_density 0.70
+
+# The strips hold more than the top's mean, about 80% once repaired. At a
+# target of 0.70 the placer pushed their cells out into far rows.
+set place_density 0.85
+
+# cells kept off the tile row before legalization
+set row_blocks {xtc_tile}
+
+# Samples, results and taps are routed on M4 to M7, so their wires are
+# estimated on M4 and M5. Long nets get a buffer at least every 190 um, about
+# the height of the tile row.
+set wire_layers {M4 M5}
+set max_wire_length 190
