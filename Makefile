@@ -144,3 +144,5 @@ pictures: $(BUILD)/xtc_tile/placed.odb $(BUILD)/xtc_top/placed.odb
 	$(call layout_env,xtc_top) DEF=$(BUILD)/xtc_top/placed.def PNG=$(BUILD)/xtc_top/placed.png RESOLUTION=0.3 $(PICTURE)
 
 -include checks.mk
+include checks/checks.mk
+include equiv.mk
