@@ -1,0 +1,117 @@
+# Own checks of the placed levels
+
+OWN := $(BUILD)/ownchecks
+
+# The levels' databases are read under their full paths, which no flow rule
+# names, so that these checks never rebuild a stage of the flow.
+FLOW_OUT := $(abspath $(BUILD))
+
+$(OWN)/%/placed.v: $(FLOW_OUT)/%/placed.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run,$(@D)/netlist.log,$(call layout_env,$*) NETLIST=$@ $(LAYOUT) checks/write_netlist.tcl)
+
+# A scratch tree on the placed level, for the skew check while the flow has none
+$(OWN)/%/cts.odb: $(FLOW_OUT)/%/placed.odb checks/scratch_cts.tcl
+	@mkdir -p $(@D)
+	$(call run,$(@D)/cts.log,$(call layout_env,$*) CTS_DB=$@ $(LAYOUT) checks/scratch_cts.tcl)
+
+# clock skew and port-group skew after the tree, at every corner
+SKEW_CORNERS := SS TT FF
+SKEW_DB_xtc_tile ?= $(FLOW_OUT)/xtc_tile/cts.odb
+SKEW_DB_xtc_top ?= $(FLOW_OUT)/xtc_top/cts.odb
+SKEW_SPEF_xtc_tile ?=
+SKEW_SPEF_xtc_top ?=
+skew_blocks_xtc_tile =
+skew_blocks_xtc_top = BLOCK_LATENCY=$(OWN)/skew_xtc_tile/latency_$$corner.txt
+
+# $(call skew_runs,LEVEL,ENVIRONMENT,FOLDER): one session a corner, failing if any fails
+skew_runs = mkdir -p $(3); status=0; for corner in $(SKEW_CORNERS); do \
+  log=$(3)/skew_$$corner.log; \
+  $(call layout_env,$(1)) CORNER=$$corner $(2) LATENCY_OUT=$(3)/latency_$$corner.txt \
+    $(LAYOUT) checks/clock_skew.tcl > $$log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|SKEW|note)' $$log; grep -q '^SKEW PASS' $$log || status=1; \
+  done; test $$status = 0
+
+# The top reads the tile's latency files, so the tile runs first.
+check-skew-%:
+	@$(call skew_runs,xtc_$*,SKEW_DB=$(SKEW_DB_xtc_$*) SKEW_SDC=constraints/xtc_$*.func.sdc \
+	  SPEF=$(SKEW_SPEF_xtc_$*) $(skew_blocks_xtc_$*),$(OWN)/skew_xtc_$*)
+
+# The scratch trees stand in for the flow's until it builds its own.
+check-skew-scratch-%: $(OWN)/xtc_%/cts.odb
+	@$(call skew_runs,xtc_$*,SKEW_DB=$< SKEW_SDC=constraints/xtc_$*.func.sdc $(skew_blocks_xtc_$*),$(OWN)/skew_xtc_$*)
+
+check-skew-bad:
+	@! { $(call skew_runs,xtc_tile,SKEW_TOP=skew_bad SKEW_DB=tests/cases/skew_bad/skew_bad.v \
+	  SKEW_SDC=tests/cases/skew_bad/skew_bad.sdc PORT_GROUPS=tests/cases/skew_bad/port_groups.tcl,$(OWN)/skew_bad); }
+
+# cell models from the slow corner's Liberty, for the netlist simulations
+CELL_MODELS := $(OWN)/cells.v
+SCAN_MODELS = $(CELL_MODELS) checks/physical_cells.v sim/cells/ICGx1_ASAP7_75t_L.sv
+SRAM_MODELS = sim/macros/fakeram_256x64.sv sim/macros/fakeram7_128x64.sv
+
+$(CELL_MODELS): checks/cell_models.tcl
+	@mkdir -p $(@D)
+	$(call run,$(OWN)/cell_models.log,CELL_MODELS=$@ yosys -q -c checks/cell_models.tcl)
+
+.PHONY: check-scan-tile check-scan-top check-scan-bad check-reset-x check-reset-bad \
+        check-skew-bad check-slvt-tile check-slvt-top check-slvt-bad check-flat check-flat-bad own-checks
+
+# scan shift through every chain, the top with its tiles' netlists linked
+check-scan-tile: $(OWN)/xtc_tile/placed.v $(CELL_MODELS)
+	SIMULATION="$(SIMULATION)" python3 checks/scan_shift.py --netlist $< --flow-log $(FLOW_OUT)/xtc_tile/place.log \
+	  $(addprefix --model ,$(SCAN_MODELS)) --out $(OWN)/scan_xtc_tile
+
+check-scan-top: $(OWN)/xtc_top/placed.v $(OWN)/xtc_tile/placed.v $(CELL_MODELS)
+	SIMULATION="$(SIMULATION)" python3 checks/scan_shift.py --netlist $< --block $(OWN)/xtc_tile/placed.v \
+	  --flow-log $(FLOW_OUT)/xtc_top/place.log $(addprefix --model ,$(SCAN_MODELS) $(SRAM_MODELS)) --out $(OWN)/scan_xtc_top
+
+check-scan-bad: $(CELL_MODELS)
+	! SIMULATION="$(SIMULATION)" python3 checks/scan_shift.py --netlist tests/cases/scan_bad/scan_bad.v \
+	  $(addprefix --model ,$(SCAN_MODELS)) --out $(OWN)/scan_bad
+
+# control outputs after both resets from an all-X start
+check-reset-x:
+	SIMULATION="$(SIMULATION)" python3 checks/reset_x.py --design design.json \
+	  $(addprefix --model ,sim/cells/ICGx1_ASAP7_75t_L.sv $(SRAM_MODELS)) --out $(OWN)/reset_x
+
+check-reset-bad:
+	! SIMULATION="$(SIMULATION)" python3 checks/reset_x.py --rtl tests/cases/reset_bad/reset_bad.sv --dut reset_bad \
+	  --out $(OWN)/reset_bad
+
+# SLVT share of the placed cells
+check-slvt-%:
+	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_$*/placed.def
+
+check-slvt-bad:
+	! python3 checks/slvt_share.py tests/cases/slvt_bad.v
+
+# Flat timing links every tile instance from the tile's own netlist. Until the
+# routed parasitics exist, each level's are estimated from its placement.
+FLAT_CORNERS := SS FF
+FLAT_MODES := func shift
+FLAT_SPEF_xtc_top ?= $(OWN)/xtc_top/estimated.spef
+FLAT_SPEF_xtc_tile ?= $(OWN)/xtc_tile/estimated.spef
+PENDING ?= signoff/pending
+
+$(OWN)/%/estimated.spef: $(FLOW_OUT)/%/placed.odb checks/estimate_spef.tcl
+	@mkdir -p $(@D)
+	$(call run,$(@D)/spef.log,$(call layout_env,$*) SPEF_OUT=$@ $(LAYOUT) checks/estimate_spef.tcl)
+
+# $(call flat_runs,TOP,ENVIRONMENT,FOLDER): one session a mode and corner, failing if any fails
+flat_runs = mkdir -p $(3); status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+  log=$(3)/$${mode}_$$corner.log; \
+  CORNER=$$corner MODE=$$mode FLAT_TOP=$(1) PENDING=$(PENDING) $(2) $(LAYOUT) checks/flat_timing.tcl > $$log 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|FLAT|note)' $$log; grep -q '^FLAT PASS' $$log || status=1; \
+  done; done; test $$status = 0
+
+check-flat: $(OWN)/xtc_top/placed.v $(OWN)/xtc_tile/placed.v $(FLAT_SPEF_xtc_top) $(FLAT_SPEF_xtc_tile)
+	@$(call flat_runs,xtc_top,FLAT_MACRO_LIBS="$(SRAM_LIBS)" FLAT_BLOCKS=$(OWN)/xtc_tile/placed.v \
+	  FLAT_NETLIST=$(OWN)/xtc_top/placed.v FLAT_SDC=constraints/xtc_top.$$mode.sdc FLAT_SPEF=$(FLAT_SPEF_xtc_top) \
+	  FLAT_BLOCK_SPEF="u_tile* $(FLAT_SPEF_xtc_tile)",$(OWN)/flat)
+
+check-flat-bad:
+	@! { $(call flat_runs,flat_bad,FLAT_MACRO_LIBS= FLAT_BLOCKS= FLAT_NETLIST=tests/cases/flat_bad/flat_bad.v \
+	  FLAT_SDC=tests/cases/flat_bad/flat_bad.sdc FLAT_SPEF= FLAT_BLOCK_SPEF= PENDING=tests/cases/flat_bad/pending,$(OWN)/flat_bad); }
+
+own-checks: check-scan-tile check-scan-top check-reset-x check-slvt-tile check-slvt-top check-flat

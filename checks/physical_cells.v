@@ -1,0 +1,3 @@
+// Cells without a logic function, empty in simulation
+module TAPCELL_ASAP7_75t_L;
+endmodule

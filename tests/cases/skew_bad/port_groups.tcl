@@ -1,0 +1,4 @@
+# One port group for the skew check's failing case
+set port_groups [dict create skew_bad {
+  input {a}
+}]
