@@ -16,6 +16,12 @@ FUNCTION = [
     ("cases", "make check-cases"),
     ("function_tile", "make function-tile"),
     ("function_top", "make function-top"),
+    ("reset_x", "make check-reset-x"),
+    ("reset_x_check_fails", "make check-reset-bad"),
+    ("scan_check_fails", "make check-scan-bad"),
+    ("slvt_check_fails", "make check-slvt-bad"),
+    ("skew_check_fails", "make check-skew-bad"),
+    ("flat_check_fails", "make check-flat-bad"),
 ]
 
 # layout lane: the flow at full size, then the early sign-off and the floorplan checks
@@ -27,6 +33,13 @@ LAYOUT = [
     ("flow_top", "make place-top"),
     ("early_top", "make early-top"),
     ("floorplan_top", "make check-floorplan-top"),
+    ("equiv_tile", "make equiv-tile"),
+    ("equiv_top", "make equiv-top"),
+    ("equiv_check_fails", "make equiv-tile-bad"),
+    ("scan_tile", "make check-scan-tile"),
+    ("scan_top", "make check-scan-top"),
+    ("slvt_tile", "make check-slvt-tile"),
+    ("slvt_top", "make check-slvt-top"),
 ]
 
 results = {}
@@ -37,7 +50,7 @@ def run_lane(steps):
     failed_before = False
     for name, command in steps:
         log = LOGS / f"{name}.log"
-        if failed_before and name.startswith(("early", "floorplan")):
+        if failed_before and not name.startswith("flow") and not name.endswith("fails"):
             outcome = "FAIL (its flow stage failed)"
         else:
             start = time.time()

@@ -80,8 +80,11 @@ check-reset-bad:
 	  --out $(OWN)/reset_bad
 
 # SLVT share of the placed cells
-check-slvt-%:
-	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_$*/placed.def
+check-slvt-tile:
+	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_tile/placed.def
+
+check-slvt-top:
+	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_top/placed.def
 
 check-slvt-bad:
 	! python3 checks/slvt_share.py tests/cases/slvt_bad.v
