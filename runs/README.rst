@@ -64,3 +64,14 @@ The record of each run is in the file that the last column names.
      - not routed
      - 4,240
      - top_placement.rst
+   * - top, legalized repair, control paths in the RTL
+     - 4d34362
+     - top
+     - placement
+     - 0.0 (worst +18.8)
+     - 0
+     - 10.3
+     - 23,483 edges (diagnostic global route)
+     - not routed
+     - 4,312
+     - top_placement.rst

@@ -28,4 +28,35 @@ set (-49 ps) and LMS products (-31 ps). The first group is a placement and buffe
 fault of the long feeder nets, the second needs changes inside the RTL that keep every
 port-visible cycle.
 
-Open: repair also grows the top's cell area, so the placed top is at 77% against 62%.
+Second run
+----------
+
+The strips were overfilled. At a density of 0.70 the placer pushed 173 of the 512
+``R_in`` flops into the east region and 72 into the south strip, and left about 390
+cells over the tile row. Repair then ran on global positions, and legalization moved
+cells by up to 312 um, which broke the buffer chains that repair had just built: slack
+was -67 ps before legalization and -462 ps after it. The flow now legalizes after each
+repair step, moves every cell left over the tile row to the row's north or south edge
+(whichever side its nets are on, 334 cells), gives the north strip half of the strip
+rows and each pass-through band its own density, and estimates long wires on M4 and M5.
+
+In the RTL, the register file's read multiplexer, the tap bank's write data and the
+pending set's enables were taken from decoded flops one cycle ahead, and the LMS
+products were split in halves, with no change at the ports (all testbench runs pass).
+
+=================================== ============ ============
+group (worst slack, ps)             first        second
+=================================== ============ ============
+``R_in``, ``R_prev`` to ``x_data``  -462.4       +177.8
+live set to ``tap_data``            -5.3         +40.8
+SRAM to the bridge's read hold      -104.8       +23.1
+tap bank write data                 -50.7        +27.0
+pending set                         -49.0        +59.5
+LMS products                        -31          +18.8
+whole top                           -462.4       +18.8
+=================================== ============ ============
+
+Hold at SS is +10.3 ps with ideal clocks, and there are no slew, capacitance or fanout
+violations. Not yet good: a diagnostic global route overflows on 23,483 edges, with a
+peak of 305% at the tiles' north-edge pins under the north strip, and slack on the
+global routes is -455 ps. Utilization after repair is 74.4% against 62%.
