@@ -73,5 +73,5 @@ The record of each run is in the file that the last column names.
      - 10.3
      - 23,483 edges (diagnostic global route)
      - not routed
-     - 4,312
+     - not read
      - top_placement.rst
