@@ -943,6 +943,14 @@ def registers(bench, plan):
             yield from master.read(CAP_LOW)
             yield from master.read(CAP_HIGH)
 
+        # the high half first and after another register, then the low half
+        for index in (0x000, 0x400, 0x7FF):
+            yield from master.write(CAP_INDEX, index)
+            yield from master.read(CAP_HIGH)
+            yield from master.read(ID, ID_VALUE | bench.taps)
+            yield from master.read(CAP_HIGH)
+            yield from master.read(CAP_LOW)
+
         # unmapped addresses
         for address in (0x007, 0x00B, PENDING + window, LIVE + window, SAVED + window, 0x3FF):
             yield from master.write(address, 0xFFFFFFFF)
@@ -991,6 +999,16 @@ def gaps(bench, plan):
         yield from master.write(COMMAND, COMMAND_SWAP)
         traffic.run_program(program)
         yield lambda: traffic.mode == "idle"
+
+        # more tap sets, each for a short burst, so that every Booth digit of
+        # every tap meets many sample values
+        for number in range(8):
+            main_tap = (40, 110) if number % 2 == 0 else (-110, -40)
+            burst = random_entries(rng, bench.taps, direct=main_tap, spread=48, cross=32)
+            yield from master.write_taps(burst)
+            yield from master.write(COMMAND, COMMAND_SWAP)
+            traffic.run_program([1] * 40 + [0] * 3 + [1] * 20)
+            yield lambda: traffic.mode == "idle"
         yield from master.wait_clk(10)
         statistics = bench.compute.datapath.statistics
         for name in ("ties_even", "ties_odd", "negative_ties", "saturated_high", "saturated_low"):
