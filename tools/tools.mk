@@ -5,8 +5,9 @@ THREADS ?= 8
 # synthesis: one run of the script, the level's files and settings in the environment
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# layout: one session a stage script
-LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+# layout: one session a stage script, with the tool's own settings in a hook
+LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -threads $(THREADS) -no_splash -exit
 
 # versions, mixed into every stage's stamp
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1)
