@@ -21,11 +21,11 @@ include flow/platform.mk
 LEVELS := xtc_tile xtc_top
 
 .PHONY: all flow synth-tile place-tile views-tile synth-top place-top \
-        check-floorplan-bad pictures FORCE
+        check-floorplan-bad check-route-bad pictures FORCE
 FORCE:
 
 all: flow check-floorplan-tile check-floorplan-top
-flow: place-tile views-tile place-top
+flow: gds-tile views-tile final-tile gds-top final-top
 
 # sources of each level
 TILE_RTL := rtl/xtc_pkg.sv rtl/xtc_clock_gate.sv $(sort $(wildcard rtl/xtc_tile_*.sv)) rtl/xtc_tile.sv
@@ -42,7 +42,10 @@ xtc_tile_MACRO_LEFS :=
 xtc_tile_MACRO_LIBS_SS :=
 xtc_tile_MACRO_LIBS_TT :=
 xtc_tile_MACRO_LIBS_FF :=
-xtc_top_MACRO_LEFS := $(SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile.lef
+# The SRAMs' own LEFs obstruct M4 over their pins, and the router finds no
+# access to them (DRT-0073), so the top reads copies with the pins cut out.
+TOP_SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(BUILD)/xtc_top/$(m).lef)
+xtc_top_MACRO_LEFS := $(TOP_SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile.lef
 xtc_top_MACRO_LIBS_SS := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib
 xtc_top_MACRO_LIBS_TT := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_tt.lib
 xtc_top_MACRO_LIBS_FF := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ff.lib
@@ -65,7 +68,14 @@ upper = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 # $(call run,LOG,COMMAND): runs a tool and shows the end of its log if it fails
 run = $(2) > $(1) 2>&1 || { tail -40 $(1); exit 1; }
 
-FLOW_COMMON := flow/platform.mk flow/load.tcl
+# $(call stage_timing,LEVEL,STAGE): setup and hold of a stage, each mode and corner in a session of its own
+STAGE_TIMING := func:SS func:FF shift:SS
+stage_timing = for run in $(STAGE_TIMING); do mode=$${run%:*}; corner=$${run\#*:}; \
+  log=$(BUILD)/$(1)/timing_$(2)_$${mode}_$$corner.log; \
+  $(call layout_env,$(1)) STAGE=$(2) MODE=$$mode CORNER=$$corner $(LAYOUT) flow/report.tcl > $$log 2>&1 \
+    || { tail -20 $$log; exit 1; }; grep '^timing:' $$log; done
+
+FLOW_COMMON := flow/platform.mk flow/load.tcl $(LAYOUT_HOOKS)
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/taps.tcl flow/pins.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 
@@ -84,9 +94,14 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call run,$(@D)/synth.log,$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS))
 	@sed -n '2,5p;/^slvt/p' $(@D)/synth.rpt
 
+$(BUILD)/xtc_top/%.lef: $(PLATFORM_LEF)/%.lef flow/open_pins.py
+	@mkdir -p $(@D)
+	python3 flow/open_pins.py $(TECH_LEF) $< $@
+
 # floorplan, scan swap, taps, pins and supply grid
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),floorplan,$(BUILD)/$(l)/synth.v constraints/$(l).func.sdc \
-    $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(l)/*.tcl) $($(l)_MACRO_LEFS))))
+    $(FLOW_COMMON) $(FLOORPLAN_SCRIPTS) $(wildcard flow/$(l)/*.tcl) $($(l)_MACRO_LEFS) \
+    $(foreach c,SS TT FF,$($(l)_MACRO_LIBS_$(c))))))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
 	$(call run,$(@D)/floorplan.log,$(call layout_env,$*) $(LAYOUT) flow/floorplan.tcl)
@@ -97,14 +112,64 @@ $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),place,$(BUILD)/$(l)/floorplan.odb
 
 $(BUILD)/%/placed.odb: $(BUILD)/%/place.stamp
 	$(call run,$(@D)/place.log,$(call layout_env,$*) $(LAYOUT) flow/place.tcl)
-	@grep -A3 '^tns max' $(@D)/place.log
+	@$(call stage_timing,$*,placed)
 
-# views of the tile, each in a session of its own
-$(eval $(call stamp,xtc_tile,views,$(BUILD)/xtc_tile/placed.odb constraints/xtc_tile.func.sdc \
-    $(FLOW_COMMON) flow/views.tcl))
+# clock tree, port budgets on the tree, setup and hold repair
+REPAIR_CORNERS := SS FF
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),cts,$(BUILD)/$(l)/placed.odb constraints/$(l).func.sdc \
+    $(FLOW_COMMON) flow/cts.tcl flow/$(l)/settings.tcl)))
+
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	$(call run,$(@D)/cts.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/cts.tcl)
+	@grep -E '^cts: insertion' $(@D)/cts.log
+	@$(call stage_timing,$*,cts)
+
+# global route, detailed route and fill
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),route,$(BUILD)/$(l)/cts.odb constraints/$(l).func.sdc \
+    $(FLOW_COMMON) flow/route.tcl flow/$(l)/settings.tcl)))
+
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	$(call run,$(@D)/route.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/route.tcl)
+	@grep -E '^route:' $(@D)/route.log
+	@$(call stage_timing,$*,route)
+
+# timing repair on the routed design, with the touched nets routed again
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),eco,$(BUILD)/$(l)/route.odb constraints/$(l).func.sdc \
+    $(FLOW_COMMON) flow/eco.tcl flow/$(l)/settings.tcl)))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/eco.stamp
+	$(call run,$(@D)/eco.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco.tcl)
+	@grep -E '^eco:' $(@D)/eco.log
+
+# parasitics and timing of the final design, by mode and corner
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),final,$(BUILD)/$(l)/final.odb \
+    $(foreach m,func shift,constraints/$(l).$(m).sdc) $(FLOW_COMMON) flow/final.tcl flow/report.tcl)))
+
+$(BUILD)/%/final.spef: $(BUILD)/%/final.stamp
+	$(call run,$(@D)/final.log,$(call layout_env,$*) $(LAYOUT) flow/final.tcl)
+	@$(call stage_timing,$*,final)
+
+# GDS: the routed DEF with the cells', SRAMs' and tiles' own layouts
+GDS_MERGE = klayout -zz -r flow/merge_gds.py
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The platform ships no layout of the SRAMs, so they stay empty cells.
+xtc_tile_MACRO_GDS_FILES :=
+xtc_top_MACRO_GDS_FILES := $(BUILD)/xtc_tile/final.gds
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),gds,$(BUILD)/$(l)/final.def flow/merge_gds.py $($(l)_MACRO_GDS_FILES))))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
+	$(call run,$(@D)/gds.log,$(GDS_MERGE) -rd def_file=$(@D)/final.def -rd out=$@ -rd tech_lef=$(TECH_LEF) \
+	  -rd lefs="$(CELL_LEFS) $($*_MACRO_LEFS)" -rd gds="$(CELL_GDS) $($*_MACRO_GDS_FILES)" \
+	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt)
+	@tail -2 $(@D)/gds.log
+
+# views of the routed tile, each in a session of its own
+$(eval $(call stamp,xtc_tile,views,$(BUILD)/xtc_tile/final.odb $(BUILD)/xtc_tile/final.spef \
+    constraints/xtc_tile.func.sdc $(FLOW_COMMON) flow/views.tcl flow/open_pins.py))
 
 $(BUILD)/xtc_tile/xtc_tile.lef: $(BUILD)/xtc_tile/views.stamp
 	$(call run,$(@D)/views_lef.log,$(call layout_env,xtc_tile) VIEW=lef $(LAYOUT) flow/views.tcl)
+	python3 flow/open_pins.py $(TECH_LEF) $(@D)/xtc_tile_abstract.lef $@
 
 $(BUILD)/xtc_tile/xtc_tile_%.lib: $(BUILD)/xtc_tile/views.stamp
 	$(call run,$(@D)/views_$*.log,$(call layout_env,xtc_tile) VIEW=lib CORNER=$(call upper,$*) $(LAYOUT) flow/views.tcl)
@@ -114,6 +179,11 @@ place-tile: $(BUILD)/xtc_tile/placed.odb
 views-tile: $(TILE_VIEWS)
 synth-top: $(BUILD)/xtc_top/synth.v
 place-top: $(BUILD)/xtc_top/placed.odb
+cts-%: $(BUILD)/xtc_%/cts.odb ;
+route-%: $(BUILD)/xtc_%/route.odb ;
+eco-%: $(BUILD)/xtc_%/final.odb ;
+final-%: $(BUILD)/xtc_%/final.spef ;
+gds-%: $(BUILD)/xtc_%/final.gds ;
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_CHECK = openroad -no_splash -exit flow/check_floorplan.tcl
@@ -129,6 +199,35 @@ check-floorplan-bad:
 	! $(call layout_env,xtc_tile) STAGE=placed DEF=tests/cases/floorplan_bad.def $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/floorplan_bad/check.log 2>&1
 	@grep FAIL $(BUILD)/floorplan_bad/check.log
+
+# Route check of a final level: router rules, routed nets, supply pins and
+# overflow once, then setup and hold by mode and corner. Slack items that
+# signoff/pending lists may fail.
+ROUTE_CHECK = openroad -no_splash -exit flow/check_route.tcl
+ROUTE_MODES := func shift
+ROUTE_CORNERS := SS FF
+PENDING ?= signoff/pending
+
+# $(call route_checks,LEVEL,ENVIRONMENT,FOLDER): one session a mode and corner, failing if any fails
+route_checks = mkdir -p $(3); status=0; layout=1; for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do \
+  log=$(3)/route_$${mode}_$$corner.log; \
+  $(call layout_env,$(1)) MODE=$$mode CORNER=$$corner LAYOUT_CHECKS=$$layout PENDING=$(PENDING) $(2) \
+    $(ROUTE_CHECK) > $$log 2>&1 || status=1; layout=0; \
+  grep -E '^(PASS|FAIL|route check)' $$log; done; done; test $$status = 0
+
+check-route-%: $(BUILD)/xtc_%/final.spef
+	@$(call route_checks,xtc_$*,DEF=$(BUILD)/xtc_$*/final.def SPEF=$< ROUTE_LOG=$(BUILD)/xtc_$*/route.log \
+	  DRC_REPORTS=$(BUILD)/xtc_$*/route_drc.rpt \
+	  DRC_ECO_REPORT=$(BUILD)/xtc_$*/eco_drc.rpt SDC_DIR=constraints,$(BUILD)/xtc_$*/check_route)
+	$(call layout_env,xtc_$*) STAGE=final DEF=$(BUILD)/xtc_$*/final.def $(FLOORPLAN_CHECK)
+
+# The check must fail on a small block with an unrouted net, cells off the
+# supply, no route log, no parasitics and a missed output budget.
+check-route-bad:
+	@! { $(call route_checks,route_bad,DEF=tests/cases/route_bad/route_bad.def \
+	  SPEF=tests/cases/route_bad/missing.spef ROUTE_LOG=tests/cases/route_bad/missing.log \
+	  DRC_REPORTS=tests/cases/route_bad/missing_drc.rpt SDC_DIR=tests/cases/route_bad \
+	  PENDING=tests/cases/route_bad/pending,$(BUILD)/route_bad); }
 
 # Global route of a placed level, a diagnostic of congestion that no later
 # stage reads yet

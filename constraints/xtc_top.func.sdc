@@ -55,10 +55,27 @@ set_output_delay {*}$config -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # test
-set_input_delay {*}$compute -max 100 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$compute -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$compute -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$compute -min 0 [get_ports {scan_out[*]}]
+# The top's first own chain, after the tiles' 48, shifts on cfg_clk, so its
+# ports count from that clock.
+set compute_scan_in {}
+set compute_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  switch -glob [get_name $port] {
+    scan_in\[48\] - scan_out\[48\] {}
+    scan_in* { lappend compute_scan_in $port }
+    default { lappend compute_scan_out $port }
+  }
+}
+set_input_delay {*}$compute -max 100 [get_ports {scan_en test_mode}]
+set_input_delay {*}$compute -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$compute -max 100 $compute_scan_in
+set_input_delay {*}$compute -min 0 $compute_scan_in
+set_output_delay {*}$compute -max 100 $compute_scan_out
+set_output_delay {*}$compute -min 0 $compute_scan_out
+set_input_delay {*}$config -max 100 [get_ports {scan_in[48]}]
+set_input_delay {*}$config -min 0 [get_ports {scan_in[48]}]
+set_output_delay {*}$config -max 100 [get_ports {scan_out[48]}]
+set_output_delay {*}$config -min 0 [get_ports {scan_out[48]}]
 
 # resets
 set_input_delay {*}$compute -max 0 [get_ports rst_n]

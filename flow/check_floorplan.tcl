@@ -7,6 +7,7 @@ source flow/$level/settings.tcl
 # targets of the specification
 set target_utilization [dict get {xtc_tile 0.68 xtc_top 0.62} $level]
 set utilization_slack 0.01
+set final_growth 0.05
 set max_channel 12.0
 set max_chain 500
 set max_tap_distance 25.0
@@ -126,17 +127,21 @@ for {set i 1} {$i < [llength $tiles]} {incr i} {
     [expr {min([$west yMax], [$east yMax])}]]
 }
 
-# The floorplan is sized at the target; placement may add repair cells up to
-# the flow's ceiling.
+# The floorplan is sized so that the placed design lands at the target;
+# before placement it reads lower by the flow's placement growth.
 set measured [expr {$cell_area / $placeable}]
 result settings_utilization [expr {abs($utilization - $target_utilization) < 1e-6}] \
   [format "flow aims at %.0f%%, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+set high [expr {$target_utilization + $utilization_slack}]
 if {$stage eq "floorplan"} {
+  set low [expr {$target_utilization / $placement_growth - $utilization_slack}]
+  set high [expr {$target_utilization / $placement_growth + $utilization_slack}]
+} elseif {$stage eq "placed"} {
   set low [expr {$target_utilization - $utilization_slack}]
-  set high [expr {$target_utilization + $utilization_slack}]
 } else {
+  # clock tree, hold buffers and ECO cells come on top of the placed design
   set low [expr {$target_utilization - $utilization_slack}]
-  set high $utilization_ceiling
+  set high [expr {$target_utilization + $final_growth}]
 }
 result utilization [expr {$measured >= $low && $measured <= $high}] \
   [format "%.1f%% of %.0f um2 at the %s stage (%.0f%% to %.0f%%)" \

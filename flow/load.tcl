@@ -11,9 +11,25 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
 
-# timing views of one corner
-foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
-  read_liberty $lib
+# timing views of one corner, or of several for the repairs after the tree
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach lib [concat $::env(LIBS_$name) $::env(MACRO_LIBS_$name)] {
+      read_liberty -corner $name $lib
+    }
+  }
+} else {
+  foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS_$corner)] {
+    read_liberty $lib
+  }
+}
+
+# hooks of the layout tool, if it has any
+proc before_repair {} {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
 }
 
 # The scan twin of a plain flop keeps its drive and threshold flavour.
@@ -22,4 +38,10 @@ proc scan_twin {master_name} {
     return $twin
   }
   return ""
+}
+
+# worst slack of one side, max or min, as a number
+proc worst_slack {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 1}
+  return [lindex $text end]
 }

@@ -25,4 +25,11 @@ if {[info exists pin_mirrors]} {
   }
 }
 
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+if {[info exists pin_length]} {
+  set_pin_length -hor_length $pin_length -ver_length $pin_length
+}
+set spacing {}
+if {[info exists pin_min_tracks]} {
+  set spacing [list -min_distance $pin_min_tracks -min_distance_in_tracks]
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$spacing

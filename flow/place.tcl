@@ -19,6 +19,33 @@ if {[info exists wire_layers]} {
 unset_case_analysis [get_ports $test_enables]
 buffer_ports -buffer_cell $port_buffer
 
+# A hardened block's outputs leave it through its own small port buffers, so
+# each net that a block drives gets a strong buffer right at the pin, as a
+# port of the level does.
+if {[info exists block_output_buffer]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $hardened_blocks} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+      insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $block_output_buffer -location $location \
+        -buffer_name block_out_$count -net_name block_out_$count
+      incr count
+    }
+  }
+  puts "place: $count block outputs buffered at their pins"
+}
+
 # Repairs keep each cell's threshold flavour, so SLVT stays where synthesis
 # put it. Swaps to SLVT closed timing too, but took the share to 40%.
 set_opt_config -keep_sizing_vt 1

@@ -1,11 +1,11 @@
-# Views of a placed block for the level above: the abstract, or the timing
+# Views of a routed block for the level above: the abstract, or the timing
 # model of one corner, each written in a session of its own
 
 source flow/load.tcl
-read_db $build/placed.odb
+read_db $build/final.odb
 
 if {$::env(VIEW) eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+  write_abstract_lef -bloat_occupied_layers $build/${level}_abstract.lef
 } else {
   # The model is written from the functional SDC without its driving cells,
   # because the clock port's driver would be counted into every arc.
@@ -16,8 +16,10 @@ if {$::env(VIEW) eq "lef"} {
   puts $view_sdc [join $lines "\n"]
   close $view_sdc
 
+  set ::clock_tree_built 1
   read_sdc $build/views.$corner.sdc
+  set_propagated_clock [all_clocks]
   source $::env(RC_TCL)
-  estimate_parasitics -placement
+  read_spef $build/final.spef
   write_timing_model -library_name ${level}_[string tolower $corner] $build/${level}_[string tolower $corner].lib
 }

@@ -19,10 +19,11 @@ foreach inst [$block getInsts] {
 }
 
 set height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($cell_area / $utilization / $height / $site_width))}]
+set core_sites [expr {int(ceil($cell_area * $placement_growth / $utilization / $height / $site_width))}]
 set width [expr {$core_sites * $site_width}]
-puts [format "tile: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
-  $cell_area $width $height [expr {100.0 * $cell_area / ($width * $height)}]]
+puts [format "tile: cells %.1f um2, core %.3f x %.3f um, utilization %.1f%% now and %.1f%% once placed" \
+  $cell_area $width $height [expr {100.0 * $cell_area / ($width * $height)}] \
+  [expr {100.0 * $cell_area * $placement_growth / ($width * $height)}]]
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl

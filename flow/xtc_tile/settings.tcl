@@ -6,7 +6,10 @@
 # then follows from the area.
 set core_rows 724
 set utilization 0.68
-set utilization_ceiling 0.80
+
+# Placement adds port buffers, scan_en's tree and repair, 11% of the area at
+# the last run, so the core is sized for the placed design.
+set placement_growth 1.11
 
 # routing
 set min_routing_layer M2
@@ -17,8 +20,14 @@ set pin_regions {
   north 0 1 {clk x_en x_data[*] y_data[*] scan_en scan_in[*] scan_out[*]}
   south 0 1 {tap_load tap_data[*]}
 }
+# Every pin is on M5, the tile's top layer, so that the top can reach it from
+# M6 and M7 over the tile. The pins are long enough for the top's vias to
+# stagger along them.
 set pin_hor_layers {M4}
-set pin_ver_layers {M3 M5}
+set pin_ver_layers {M5}
+set pin_length 0.8
+# The south edge holds 481 pins, so they stand on every free track.
+set pin_min_tracks 1
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -28,7 +37,7 @@ set tap_distance 25
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-set strap_pitch 5.4
+set strap_pitch 10.8
 
 # scan
 set scan_chains {clk *}
@@ -39,3 +48,22 @@ set scan_row_step 5
 set port_buffer BUFx2_ASAP7_75t_L
 set test_enables {scan_en}
 set place_density 0.75
+
+# clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_max_skew 15
+set clock_wire_layers {M4 M5}
+set clock_gate_sinks 24
+
+# Repair after the tree. Hold inside the tile reads some 5 ps worse in flat
+# timing at the top than alone, so the tile keeps that much in hand.
+set setup_margin 5
+set hold_margin 6
+
+# ECO on the routed design
+set eco_setup_margin 0
+set eco_hold_margin 4
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

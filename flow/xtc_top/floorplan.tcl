@@ -122,9 +122,9 @@ proc outline {strip_rows} {
     north_rows [expr {$strip_rows - $south_rows}] south_rows $south_rows]
 }
 
-# Strip rows are added until the top's cells fill the rows at the target.
+# Strip rows are added until the placed design fills the rows at the target.
 set strip_rows 0
-while {$cell_area / ([dict get [outline $strip_rows] row_area] / ($dbu * $dbu)) > $utilization} {
+while {$cell_area * $placement_growth / ([dict get [outline $strip_rows] row_area] / ($dbu * $dbu)) > $utilization} {
   incr strip_rows
 }
 set plan [outline $strip_rows]
@@ -149,9 +149,11 @@ foreach tile $tiles {
   incr x $pitch
 }
 
-# SRAM columns from the south edge of the core, the west one flipped
+# SRAM columns from the south edge of the core, the west one flipped. Their
+# pins meet the M4 tracks only where a column starts on a multiple of the M4
+# pitch; off it, the router finds no access to them (DRT-0073).
 foreach {insts column_x orient} [list $west_column $west_x MY $east_column $east_x R0] {
-  set y $margin
+  set y [snap $margin [um $sram_pin_pitch]]
   foreach inst $insts {
     $inst setOrient $orient
     $inst setLocation $column_x $y
@@ -186,7 +188,8 @@ puts "top: $row_count rows"
 
 # The pass-through crosses the tile row between its first and second stage,
 # so each stage keeps to a band of rows at the outer edge of its strip, sized
-# for its registers. The band's rows are reserved for them as a fence.
+# for its registers. The band holds them as a fence, and other cells may use
+# the room left in it, which the hold buffers of the pass-through take.
 foreach {name strip edge density patterns} $unit_bands {
   set members {}
   set area 0.0
@@ -212,7 +215,7 @@ foreach {name strip edge density patterns} $unit_bands {
     set y2 [expr {$y1 + $rows * $row_height}]
   }
   set region [odb::dbRegion_create $block $name]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {

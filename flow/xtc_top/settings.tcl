@@ -2,7 +2,11 @@
 
 # floorplan
 set utilization 0.62
-set utilization_ceiling 0.80
+
+# Placement adds port buffers, the test enables' trees and the buffering of
+# the long buses, 23% of the area at the last run, so the strips are sized
+# for the placed design.
+set placement_growth 1.23
 set aspect_ratio 1.25
 set core_margin 0.54
 set macro_halo 1.08
@@ -19,19 +23,32 @@ set macro_grid 0.432
 set sram_west_column {*u_output.u_macro *u_tap_bank.u_macro}
 set sram_east_column {*u_feedback.u_macro}
 set sram_gap 0.48
+set sram_pin_pitch 0.048
 set lane_rows 14.04
 
 # Pass-through stages in bands of their strips, away from the tile row, each
 # with the density of its registers. The first stage drives the 210 um crossing
-# of the tile row, so its band keeps room for a strong driver at every flop.
+# of the tile row, so its band keeps room for a strong driver at every flop,
+# and for the hold buffers that each rx_in input needs on the 450 ps tree.
 set unit_bands {
-  rx_first north top 0.6 {u_passthrough.stage1*}
+  rx_first north top 0.45 {u_passthrough.stage1*}
   rx_last south bottom 0.7 {u_passthrough.stage2* u_passthrough.rx_out*}
 }
 
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+
+# The global route of the top still overflows on some 100 gcell edges, at the
+# feedback inputs and over the rx_in pins, so the stage goes on to detailed
+# routing with them rather than stopping.
+set route_with_overflow 1
+
+# The detailed route of the top did not converge (25,000 violations after 5
+# iterations, at the pins of the north and south edges and the west inputs),
+# so its iterations are capped until those pin regions are reworked.
+set route_iterations 6
+set eco_route_iterations 3
 
 # pins, by edge and stretch as shares of the edge from its west or south end;
 # the first group that a pin matches holds
@@ -57,7 +74,8 @@ set tap_distance 25
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-set strap_pitch 5.4
+# The straps over the strips leave M5 to the wires down to the tiles' pins.
+set strap_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 21.6
 set strip_mesh_width 1.2
@@ -72,10 +90,13 @@ set scan_no_tail {*u_reset_sync.stage1* *u_cfg_reset.stage1* *_to_cfg.stage1* *_
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_L
+set hardened_blocks {xtc_tile}
+set block_output_buffer BUFx8_ASAP7_75t_L
 set test_enables {scan_en test_mode}
 
-# The strips hold more than the top's mean, about 80% once repaired. At a
-# target of 0.70 the placer pushed their cells out into far rows.
+# The strips hold more than the top's mean once repaired. At 0.72 the placer
+# spread their cells up to the die's edge and the tiles' pins, and the global
+# route overflowed on 3,856 edges there, against 215 at 0.85.
 set place_density 0.85
 
 # cells kept off the tile row before legalization
@@ -86,3 +107,43 @@ set row_blocks {xtc_tile}
 # the height of the tile row.
 set wire_layers {M4 M5}
 set max_wire_length 190
+
+# clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The strips are long and thin, so the tree reaches 410 to 530 ps at SS. A
+# skew limit of 50 and the top's clock gates left whole gave the shortest.
+set cts_max_skew 50
+set clock_wire_layers {M6 M7}
+set clock_gate_sinks 100000
+
+# The tiles' clock pins are driven from a branch of their own at the clock
+# port, and the register tree waits behind buffers until the tiles' insides
+# meet its mean arrival.
+set early_clock_masters $hardened_blocks
+set early_clock_pin clk
+set early_clock_port clk
+set early_clock_groups 2
+set early_clock_buffer BUFx16f_ASAP7_75t_L
+set early_clock_delay BUFx4_ASAP7_75t_L
+set early_clock_step 20
+
+# SRAM clock pins, held off the tree while it is built
+set detached_clock_masters {fakeram_256x64 fakeram7_128x64}
+set detached_clock_pin clk
+
+# repair after the tree
+set scan_enables {scan_en}
+set setup_margin 5
+set hold_margin 2
+
+# Every input port misses hold by some 50 ps at SS, the derates on the 450 ps
+# tree, so hold repair may add buffers up to 60% of the cell count.
+set hold_buffer_percent 60
+
+# ECO on the routed design
+set eco_setup_margin 0
+set eco_hold_margin 2
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

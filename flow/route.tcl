@@ -1,0 +1,50 @@
+# Route stage: global route, antennas, detailed route and fill
+
+source flow/load.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+source $::env(RC_TCL)
+set_dont_use $::env(LAYOUT_DONT_USE)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+
+# global route; an overflow stops the stage here unless the level's settings
+# let detailed routing take it on
+if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -verbose} message]} {
+  if {![info exists route_with_overflow] || !$route_with_overflow} {
+    error $message
+  }
+  puts "route: the global route overflows ($message), detailed routing goes on with it"
+  global_route -congestion_report_file $build/route_congestion.rpt -allow_congestion
+}
+estimate_parasitics -global_routing
+puts "route: global routes, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
+
+# The kit's LEF has no antenna rules, so this finds nothing on ASAP7; a
+# violation on another kit stops the stage for its diodes to be named.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+  error "route: $antenna_nets nets break the antenna rules"
+}
+
+set route_args {}
+if {[info exists route_iterations]} {
+  set route_args [list -droute_end_iter $route_iterations]
+}
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer {*}$route_args \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+# fill, then the supply pins of the new cells
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/route.odb
+write_def $build/route.def
+
+# Extraction drops the router's patches from the session, so it comes after
+# the databases are written.
+set_extraction_rules_file $::env(RCX_RULES)
+extract_parasitics
+write_spef $build/route.spef

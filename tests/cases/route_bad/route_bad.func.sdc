@@ -1,0 +1,5 @@
+# Route check's bad case: an output budget that no buffer meets (ps, fF)
+
+create_clock -name clk -period 50
+set_input_delay -clock clk 10 [get_ports a]
+set_output_delay -clock clk 40 [get_ports y]
