@@ -8,6 +8,9 @@ include tools/equiv.mk
 EQUIV_DIR := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/equiv
 
 # last netlist of each level
+# The placed netlists are proved. The routed tile's is not yet: the clock tree
+# copies each clock gate once for every band of registers, and the check finds
+# no partner for the copies (no answer after 8 minutes).
 xtc_tile_LAST_DB := $(BUILD)/xtc_tile/placed.odb
 xtc_top_LAST_DB := $(BUILD)/xtc_top/placed.odb
 
@@ -25,7 +28,7 @@ xtc_top_EQUIV_HELD := scan_en test_mode
 EQUIV_DROPPED_PORTS := scan_out
 
 # cells without function
-EQUIV_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L
+EQUIV_PHYSICAL_CELLS := TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # $(call equiv_libs,LEVEL): the standard cells at SS and the level's macros,
 # the tile's own view among them at the top

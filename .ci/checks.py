@@ -24,13 +24,17 @@ FUNCTION = [
     ("flat_check_fails", "make check-flat-bad"),
 ]
 
-# layout lane: the flow at full size, then the early sign-off and the floorplan checks
+# layout lane: the tile through detailed routing to GDS, the top as far as it goes
+# today (through its clock tree: its detailed route does not converge yet), then the
+# early sign-off, the floorplan, equivalence and scan checks
 LAYOUT = [
-    ("flow_tile", "make place-tile"),
+    ("flow_tile", "make gds-tile views-tile"),
+    ("route_tile", "make check-route-tile"),
+    ("route_check_fails", "make check-route-bad"),
     ("early_tile", "make early-tile"),
     ("floorplan_tile", "make check-floorplan-tile"),
     ("floorplan_check_fails", "make check-floorplan-bad"),
-    ("flow_top", "make place-top"),
+    ("flow_top", "make cts-top"),
     ("early_top", "make early-top"),
     ("floorplan_top", "make check-floorplan-top"),
     ("equiv_tile", "make equiv-tile"),
