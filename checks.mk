@@ -9,9 +9,12 @@ cases:
 	python3 model/make_cases.py --out tests/cases
 
 check-cases:
-	rm -rf build/cases
+	rm -rf build/cases build/cases.diff
 	python3 model/make_cases.py --out build/cases
-	diff -r -x 'floorplan_*' tests/cases build/cases > build/cases.diff || { head -20 build/cases.diff; echo "vectors differ from the model"; exit 1; }
+	test -n "$$(ls build/cases)"
+	status=0; for run in build/cases/*/; do name=$$(basename $$run); \
+	  diff -r tests/cases/$$name $$run >> build/cases.diff 2>&1 || status=1; done; \
+	  test $$status = 0 || { head -20 build/cases.diff; echo "vectors differ from the model"; exit 1; }
 
 model-test:
 	python3 -m pytest -q model/test_model.py
