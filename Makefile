@@ -82,7 +82,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 # synthesis
 $(eval $(call stamp,xtc_tile,synth,$(TILE_RTL) constraints/xtc_tile.func.sdc tools/synth.tcl flow/platform.mk))
 $(eval $(call stamp,xtc_top,synth,$(TOP_RTL) constraints/xtc_top.func.sdc tools/synth.tcl flow/platform.mk \
-                                  $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib))
+                                  $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib $(BUILD)/xtc_tile/xtc_tile.lef))
 
 $(BUILD)/xtc_tile/synth.v: SYNTH_ENV = SYNTH_TOP=xtc_tile SYNTH_RTL="$(TILE_RTL)" \
     SYNTH_SDC=constraints/xtc_tile.func.sdc SYNTH_MACRO_LIBS="" SYNTH_MACRO_LEFS=""
@@ -140,6 +140,9 @@ $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),eco,$(BUILD)/$(l)/route.odb const
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.stamp
 	$(call run,$(@D)/eco.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco.tcl)
 	@grep -E '^eco:' $(@D)/eco.log
+
+# the ECO stage writes the final DEF beside its database
+$(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
 
 # parasitics and timing of the final design, by mode and corner
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),final,$(BUILD)/$(l)/final.odb \

@@ -24,6 +24,10 @@ set outside [at_mean_arrival clk]
 
 # every port, on the tester's budget
 set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+
+# The samples and taps come straight from flops of the top in shift as well,
+# so their earliest arrival is a flop's clock-to-output at FF.
+set_input_delay {*}$outside -min 25 [get_ports {x_en x_data[*] tap_load tap_data[*]}]
 set_output_delay {*}$outside -max 2000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

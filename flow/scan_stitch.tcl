@@ -38,6 +38,30 @@ proc port_buffer {bterm input output} {
   $buffer setPlacementStatus PLACED
 }
 
+# a net left with its driver alone: the driver goes, back through buffers to a tie
+proc remove_tie_cone {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      return
+    }
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIELO* $master]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      return
+    }
+    if {![string match BUF* $master]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # scan flops by clock, ordered along rows that alternate in direction
 set step [expr {round($scan_row_step * $dbu)}]
 set flops [dict create]
@@ -112,18 +136,14 @@ foreach {clock chains} $scan_chains {
       }
     }
 
-    # The RTL ties the scan outputs low: the tail takes the port, and a tie
-    # cell that drove the port alone goes.
+    # The RTL ties the scan outputs low: the tail takes the port, and the tie
+    # cell that drove the port goes with the buffers between them. A buffer
+    # left behind would keep the port's net name and drive it a second time in
+    # the written netlist.
     set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    if {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
-      set tie [[lindex [$tied getITerms] 0] getInst]
-      if {[string match TIELO* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tied
-      }
-    }
+    remove_tie_cone $tied
     set tail_net [odb::dbNet_create $block "scan_tail_$chain_index"]
     $scan_out connect $tail_net
     port_buffer $scan_out $previous $tail_net

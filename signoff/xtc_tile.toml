@@ -30,14 +30,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The tile's ports are inner nets of the block: each side of a tile boundary
-# gets 384 ps of the cycle in functional mode (the top's wires across the north
-# strip and the tile row), and the shift budget of the top's test ports.
+# The tile's ports are inner nets of the block, and the cycle is split between
+# the top and the tile. The taps, their load and the results leave more of it to
+# the tile, whose own wires over its height are the longer. Every other port
+# gives each side 384 ps in functional mode, and shift has the top's test budget.
+[[timing.port]]
+name = "tap_load"
+modes = ["func"]
+input_ns = [0.025, 0.280]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tap_data*"
+modes = ["func"]
+input_ns = [0.025, 0.350]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "x_*"
+modes = ["func"]
+input_ns = [0.025, 0.384]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "y_data*"
+modes = ["func"]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.384]
 output_ns = [0.0, 0.384]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "x_*"
+modes = ["shift"]
+input_ns = [0.025, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.025, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 

@@ -7,9 +7,9 @@
 set core_rows 724
 set utilization 0.68
 
-# Placement adds port buffers, scan_en's tree and repair, 11% of the area at
+# Placement adds port buffers, scan_en's tree and repair, 16.5% of the area at
 # the last run, so the core is sized for the placed design.
-set placement_growth 1.11
+set placement_growth 1.165
 
 # routing
 set min_routing_layer M2
