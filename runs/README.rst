@@ -75,3 +75,36 @@ The record of each run is in the file that the last column names.
      - not routed
      - not read
      - top_placement.rst
+   * - tile, first routed
+     - 4f181ee
+     - tile
+     - final
+     - -25.9
+     - -851
+     - 9.0 (FF)
+     - 0
+     - 0
+     - not read
+     - tile_routing.rst
+   * - tile, boundary budgets and growth
+     - 7ec4153
+     - tile
+     - final
+     - +3.2
+     - 0
+     - 9.6 (FF)
+     - 0
+     - 0
+     - see tile_signoff.rst
+     - tile_routing.rst
+   * - top, clock tree and route attempt
+     - 4f181ee
+     - top
+     - detailed route
+     - -159 (after the tree)
+     - -1,520
+     - -0.3 (FF)
+     - 56 edges
+     - 53,642
+     - not read
+     - top_routing.rst
