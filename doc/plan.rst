@@ -194,6 +194,24 @@ the tile's standard-cell area over its core. Both are measured by the project's 
 floorplan check. The targets are 62% at the top and 68% in the tiles, with channels of
 at most 12 um between tiles.
 
+Sizes
+~~~~~
+
+The sizes follow from the first synthesis at T = 3 (the record of that run is in
+runs/). A tile synthesizes to about 20,700 cells and 3,190 um2 with 2,728 flops. Scan
+flops, port buffers, the scan enable's tree and timing repair add about 16.5% at
+placement, so a core of 3,190 x 1.165 / 0.68 = 5,470 um2 holds the placed tile at 68%.
+The tile keeps 724 rows (195.48 um), chosen so that the row of eight tiles stays close
+to the die's height, and the width follows from the area: 29.70 um, 5,806 um2. Placed
+it reads 68.9%, and with the clock tree, hold buffers and the ECO 71.4%.
+
+At the top, the tile row takes 8 x 29.70 um plus seven channels of 2.16 um, 252.7 um.
+The SRAM columns with their lane and halos add about 42 um to the east. The top's own
+cells (about 4,300 um2 placed) at 62% need about 7,000 um2 of rows, which the north and
+south strips of 24 rows each and the east region give. The die then comes out wider
+than the planned 1.25:1 (1.41:1 with the earlier 28.35 um tile), and a taller tile of
+about 790 rows would bring it back.
+
 Timing budgets
 --------------
 
@@ -213,6 +231,13 @@ live set to ``tap_q``              150 um plus   one cycle, along the south stri
 ``R_out`` to ``out_data``          under 60 um   352 ps less margins
 pass-through stage 1 to 2          about 210 um  one cycle on M7, no buffer over the tiles
 ================================== ============= =========================================
+
+Inside the block the cycle is split at the tile boundary. The tile's inputs from the
+feeders and its results get 384 ps outside the tile, except ``tap_load`` (280 ps),
+``tap_data`` (350 ps) and ``y_data`` (300 ps), because the live set and ``R_out`` sit
+close to the tile row while the tile spreads these nets over its whole height. Every
+tile input comes straight from a flop of the top, so none arrives earlier than a flop's
+clock-to-output at FF (25 ps).
 
 Skew is at most 120 ps between any two registers of the top and the tiles, so the
 top's tree must reach the tiles' clock pins early by the tiles' own insertion delay.
