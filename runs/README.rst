@@ -95,7 +95,7 @@ The record of each run is in the file that the last column names.
      - 9.6 (FF)
      - 0
      - 0
-     - see tile_signoff.rst
+     - 4,146 (sign-off)
      - tile_routing.rst
    * - top, clock tree and route attempt
      - 4f181ee
@@ -108,3 +108,14 @@ The record of each run is in the file that the last column names.
      - 53,642
      - not read
      - top_routing.rst
+   * - tile, whole sign-off
+     - 7ec4153
+     - tile
+     - sign-off
+     - +10.6
+     - 0
+     - 9.4
+     - 0
+     - 5 (V1.S.3)
+     - 4,146
+     - tile_signoff.rst
