@@ -28,7 +28,7 @@ otherwise.
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
 | outputs against the model | bit for bit | 11 of 11 runs pass | sign-off `bench` check |
 | coverage, lines and branches | at least 90% | 98.6% and 97.4% (top) | sign-off `coverage`, commit `4d34362` |
-| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30; top 25 of 30 (open) | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30; top 24 to 25 of 30 (open) | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +10.6 ps at sign-off (+3.2 ps in the flow) | runs/tile_signoff.rst |
 | hold slack, tile | 0 | +9.6 ps at FF, +15.8 ps in shift | runs/tile_routing.rst |
 | setup slack at SS, top | 0 | -154.2 ps placed, -130.8 ps after the tree (open) | runs/top_routing.rst |
