@@ -1,4 +1,4 @@
-# Views, settings and helpers shared by the layout stages
+# Views, settings and procedures shared by the layout stages
 
 set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
