@@ -368,9 +368,10 @@ two-stage synchronizer.
 - the register file acts when the synchronized request is high, the acknowledge level is
   low, no access is in progress, the compute domain is outside reset, and, for SAVED, the
   tap bank is free;
-- an access completes in its action cycle, except a read of SAVED, or of CAP_LOW or
-  CAP_HIGH outside a capture or fit, which completes in the next cycle. The acknowledge level rises after completion, and falls in the cycle after
-  the synchronized request is seen low.
+- a write completes in its action cycle and a read in the next cycle. A read returns
+  the value in its action cycle, or for SAVED, and for CAP_LOW or CAP_HIGH outside a
+  capture or fit, the SRAM word addressed then. The acknowledge level rises after
+  completion, and falls in the cycle after the synchronized request is seen low.
 
 A request therefore takes two ``clk`` edges to reach the register file and two
 ``cfg_clk`` edges to come back. With the two clocks free-running a plain access takes

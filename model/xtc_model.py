@@ -759,7 +759,8 @@ class ComputeDomain:
         write, address, data = access
         self.events.append(("action", cycle, write, address, data))
         if not write:
-            return self.read(address)
+            # Every read completes in the cycle after its action.
+            return self.read(address), True
         if address == CTRL:
             changes.ctrl = ctrl_fields(data)
         elif address == FB_DELAY:
@@ -781,33 +782,33 @@ class ComputeDomain:
 
     def read(self, address):
         if address == ID:
-            return ID_VALUE | self.taps, False
+            return ID_VALUE | self.taps
         if address == CTRL:
-            return self.ctrl_value(), False
+            return self.ctrl_value()
         if address == FB_DELAY:
-            return self.fb_delay, False
+            return self.fb_delay
         if address == MONITOR:
-            return self.monitor, False
+            return self.monitor
         if address == STATUS:
-            return self.status(), False
+            return self.status()
         if address == PASS_CYCLES:
-            return self.pass_cycles, False
+            return self.pass_cycles
         if address == CAP_INDEX:
-            return self.cap_index, False
+            return self.cap_index
         if address in (CAP_LOW, CAP_HIGH):
             if self.capture_busy or self.fit_busy:
-                return 0, False
+                return 0
             word = self.capture_word(self.cap_index)
             if word is None:
-                return None, True
-            return (word & 0xFFFFFFFF if address == CAP_LOW else word >> 32), True
+                return None
+            return (word & 0xFFFFFFFF if address == CAP_LOW else word >> 32)
         if PENDING <= address < PENDING + self.window:
-            return entries_word(self.pending, address - PENDING), False
+            return entries_word(self.pending, address - PENDING)
         if LIVE <= address < LIVE + self.window:
-            return entries_word(self.live, address - LIVE), False
+            return entries_word(self.live, address - LIVE)
         if self.is_saved(address):
-            return self.saved[address - SAVED], True
-        return 0, False
+            return self.saved[address - SAVED]
+        return 0
 
     def command(self, cycle, data, changes):
         capture = data & COMMAND_CAPTURE

@@ -22,9 +22,7 @@ module xtc_bridge (
   output logic [9:0]  request_address,
   output logic [31:0] request_data,
   input  logic        action,
-  input  logic        action_slow,
-  input  logic [31:0] read_data,
-  input  logic [31:0] slow_read_data
+  input  logic [31:0] read_data
 );
 
   typedef enum logic [2:0] {
@@ -174,21 +172,20 @@ module xtc_bridge (
 
   assign request = request_synced & ~acknowledge & ~in_progress;
 
-  // Cleared by the handshake alone, never by the compute reset. A read in
-  // progress is never a write, so its SRAM word takes the first select ahead
-  // of the hold register and its path stays short.
+  // Cleared by the handshake alone, never by the compute reset. A write
+  // completes in its action cycle and a read in the next one.
   always_ff @(posedge clk) begin
     seen        <= request_synced;
-    in_progress <= action & action_slow;
-    if (in_progress || (action && !action_slow)) begin
+    in_progress <= action & ~request_write;
+    if (in_progress || (action && request_write)) begin
       acknowledge <= 1'b1;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
     end
     if (in_progress) begin
-      read_hold <= slow_read_data;
-    end else if (action && !action_slow) begin
-      read_hold <= request_write ? '0 : read_data;
+      read_hold <= read_data;
+    end else if (action) begin
+      read_hold <= '0;
     end
   end
 

@@ -28,9 +28,7 @@ module xtc_control
   logic [9:0]  request_address;
   logic [31:0] request_data;
   logic        action;
-  logic        action_slow;
   logic [31:0] read_data;
-  logic [31:0] slow_read_data;
 
   // control fields and commands
   logic       ctrl_loop;
@@ -106,9 +104,7 @@ module xtc_control
     .request_address (request_address),
     .request_data    (request_data),
     .action          (action),
-    .action_slow     (action_slow),
-    .read_data       (read_data),
-    .slow_read_data  (slow_read_data)
+    .read_data       (read_data)
   );
 
   xtc_reg_file u_reg_file (
@@ -119,9 +115,7 @@ module xtc_control
     .request_address        (request_address),
     .request_data           (request_data[11:0]),
     .action                 (action),
-    .action_slow            (action_slow),
     .read_data              (read_data),
-    .slow_read_data         (slow_read_data),
     .ctrl_loop              (ctrl_loop),
     .ctrl_auto              (ctrl_auto),
     .ctrl_pair              (ctrl_pair),

@@ -2,8 +2,10 @@
 // It decides the action cycle of each access that the bridge passes on,
 // decodes the address, keeps the control, status and index registers, turns
 // COMMAND writes into accepted or refused commands and forms the read value.
-// A read of SAVED, or of CAP_LOW or CAP_HIGH while neither a capture nor a
-// fit is busy, takes its data from the SRAM in the cycle after the action.
+// Every read completes in the cycle after its action. A register's value is
+// taken into a flop in the action cycle, and a read of SAVED, or of CAP_LOW or
+// CAP_HIGH while neither a capture nor a fit is busy, takes its data from the
+// SRAM in the cycle after.
 // The address is decoded into flops every cycle, so that the action, the
 // write enables and the read multiplexers start from registers.
 module xtc_reg_file
@@ -18,9 +20,7 @@ module xtc_reg_file
   input  logic [9:0]              request_address,
   input  logic [11:0]             request_data,
   output logic                    action,
-  output logic                    action_slow,
   output logic [31:0]             read_data,
-  output logic [31:0]             slow_read_data,
 
   // control fields
   output logic                    ctrl_loop,
@@ -127,7 +127,6 @@ module xtc_reg_file
   assign capture_word_read = (select_cap_low | select_cap_high) & ~write_q & ~loop_owns_capture;
 
   assign action        = request & ~compute_reset & (~select_saved | tap_bank_free);
-  assign action_slow   = (select_saved & ~write_q) | capture_word_read;
   assign saved_waiting = request & select_saved;
 
   logic write_action;
@@ -252,50 +251,65 @@ module xtc_reg_file
   assign capture_read_sram    = cap_index[9:8];
   assign capture_read_address = cap_index[7:0];
 
-  // read value in the action cycle
+  // register value in the action cycle
   logic [31:0] status_value;
 
   assign status_value = {8'd0, swaps, 6'd0, fit_done, refused,
                          1'b0, capture_valid, capture_pair, wait_monitor, load_busy, fit_busy, capture_busy};
 
+  logic [31:0] register_value;
+
   always_comb begin
-    read_data = '0;
-    read_data |= {32{select_id}} & ID_VALUE;
-    read_data |= {32{select_ctrl}} & {20'd0, ctrl_passes, ctrl_k, ctrl_pair, ctrl_auto, ctrl_loop};
-    read_data |= {32{select_fb_delay}} & {22'd0, fb_delay_q};
-    read_data |= {32{select_monitor}} & {30'd0, monitor_q};
-    read_data |= {32{select_status}} & status_value;
-    read_data |= {32{select_pass_cycles}} & {16'd0, pass_cycles};
-    read_data |= {32{select_cap_index}} & {21'd0, cap_index};
+    register_value = '0;
+    register_value |= {32{select_id}} & ID_VALUE;
+    register_value |= {32{select_ctrl}} & {20'd0, ctrl_passes, ctrl_k, ctrl_pair, ctrl_auto, ctrl_loop};
+    register_value |= {32{select_fb_delay}} & {22'd0, fb_delay_q};
+    register_value |= {32{select_monitor}} & {30'd0, monitor_q};
+    register_value |= {32{select_status}} & status_value;
+    register_value |= {32{select_pass_cycles}} & {16'd0, pass_cycles};
+    register_value |= {32{select_cap_index}} & {21'd0, cap_index};
     for (int i = 0; i < WORDS; i++) begin
-      read_data |= {32{select_pending_word[i]}} & pending_taps[32*i +: 32];
-      read_data |= {32{select_live_word[i]}} & live_taps[32*i +: 32];
+      register_value |= {32{select_pending_word[i]}} & pending_taps[32*i +: 32];
+      register_value |= {32{select_live_word[i]}} & live_taps[32*i +: 32];
     end
   end
 
-  // source of a read that completes in the next cycle
+  // The multiplexer gathers the tap sets from the south strip, so its result
+  // is registered here, and the bridge's hold register loads it a cycle later.
+  logic [31:0] register_value_q;
+
+  always_ff @(posedge clk) begin
+    if (action && !write_q) begin
+      register_value_q <= register_value;
+    end
+  end
+
+  // read value in the cycle after the action
   // The SRAM words arrive late, so each source has its own one-hot select
   // flop, set in the action cycle, and the words meet in a single AND-OR.
   // capture word s: SRAM s / 4, feedback set if bit 1, high half if bit 0
-  logic                slow_saved;
-  logic [2*PHASES-1:0] slow_capture;
+  logic                read_register;
+  logic                read_saved;
+  logic [2*PHASES-1:0] read_capture;
 
   always_ff @(posedge clk) begin
-    if (action && action_slow) begin
-      slow_saved <= select_saved;
+    if (action && !write_q) begin
+      read_register <= ~select_saved & ~capture_word_read;
+      read_saved    <= select_saved;
       for (int s = 0; s < 2 * PHASES; s++) begin
-        slow_capture[s] <= ~select_saved & {cap_index[9:8], cap_index[10], select_cap_high} == 4'(s);
+        read_capture[s] <= capture_word_read & {cap_index[9:8], cap_index[10], select_cap_high} == 4'(s);
       end
     end
   end
 
   always_comb begin
-    slow_read_data = {32{slow_saved}} & saved_read_data;
+    read_data = {32{read_register}} & register_value_q;
+    read_data |= {32{read_saved}} & saved_read_data;
     for (int j = 0; j < PHASES / 2; j++) begin
-      slow_read_data |= {32{slow_capture[4*j]}} & capture_output_words[64*j +: 32];
-      slow_read_data |= {32{slow_capture[4*j + 1]}} & capture_output_words[64*j + 32 +: 32];
-      slow_read_data |= {32{slow_capture[4*j + 2]}} & capture_feedback_words[64*j +: 32];
-      slow_read_data |= {32{slow_capture[4*j + 3]}} & capture_feedback_words[64*j + 32 +: 32];
+      read_data |= {32{read_capture[4*j]}} & capture_output_words[64*j +: 32];
+      read_data |= {32{read_capture[4*j + 1]}} & capture_output_words[64*j + 32 +: 32];
+      read_data |= {32{read_capture[4*j + 2]}} & capture_feedback_words[64*j +: 32];
+      read_data |= {32{read_capture[4*j + 3]}} & capture_feedback_words[64*j + 32 +: 32];
     end
   end
 
