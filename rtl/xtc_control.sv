@@ -82,6 +82,7 @@ module xtc_control
   // tap sets and tap bank
   logic                          swap;
   logic [TAP_SET_BITS-1:0]       pending_taps;
+  logic [31:0]                   tap_read_word;
   logic [5*TAPS-1:0]             pending_write;
   logic [PAIR_TAPS*TAP_BITS-1:0] mirror;
   logic                          saved_waiting;
@@ -137,8 +138,7 @@ module xtc_control
     .fit_result             (fit_result),
     .swap                   (swap),
     .pass_cycles            (pass_cycles),
-    .live_taps              (live_taps),
-    .pending_taps           (pending_taps),
+    .tap_read_word          (tap_read_word),
     .pending_write          (pending_write),
     .tap_bank_free          (tap_bank_free),
     .saved_waiting          (saved_waiting),
@@ -153,23 +153,26 @@ module xtc_control
   );
 
   xtc_tap_control u_tap_control (
-    .clk            (clk),
-    .compute_reset  (compute_reset),
-    .scan_en        (scan_en),
-    .command_swap   (command_swap),
-    .auto_swap      (auto_swap),
-    .swap           (swap),
-    .register_write (pending_write),
-    .register_data  (request_data),
-    .load_read      (load_read),
-    .load_index     (load_read_index),
-    .load_data      (saved_read_data),
-    .fit_result     (fit_result),
-    .fit_pair       (capture_pair),
-    .mirror         (mirror),
-    .live_taps      (live_taps),
-    .pending_taps   (pending_taps),
-    .tap_load       (tap_load)
+    .clk             (clk),
+    .compute_reset   (compute_reset),
+    .scan_en         (scan_en),
+    .command_swap    (command_swap),
+    .auto_swap       (auto_swap),
+    .swap            (swap),
+    .request         (request),
+    .request_address (request_address),
+    .register_write  (pending_write),
+    .register_data   (request_data),
+    .read_word       (tap_read_word),
+    .load_read       (load_read),
+    .load_index      (load_read_index),
+    .load_data       (saved_read_data),
+    .fit_result      (fit_result),
+    .fit_pair        (capture_pair),
+    .mirror          (mirror),
+    .live_taps       (live_taps),
+    .pending_taps    (pending_taps),
+    .tap_load        (tap_load)
   );
 
   xtc_capture u_capture (

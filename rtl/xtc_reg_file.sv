@@ -50,8 +50,7 @@ module xtc_reg_file
   input  logic [15:0]             pass_cycles,
 
   // tap sets
-  input  logic [TAP_SET_BITS-1:0] live_taps,
-  input  logic [TAP_SET_BITS-1:0] pending_taps,
+  input  logic [31:0]             tap_read_word,
   output logic [5*TAPS-1:0]       pending_write,
 
   // saved set in the tap bank
@@ -90,7 +89,6 @@ module xtc_reg_file
   logic             select_cap_high;
   logic             select_saved;
   logic [WORDS-1:0] select_pending_word;
-  logic [WORDS-1:0] select_live_word;
   logic             write_q;
   logic [3:0]       index_q;
 
@@ -112,7 +110,6 @@ module xtc_reg_file
       select_saved       <= request_address[9:5] == 5'b00100 && in_window;
       for (int i = 0; i < WORDS; i++) begin
         select_pending_word[i] <= request_address == 10'h040 + 10'(i);
-        select_live_word[i]    <= request_address == 10'h060 + 10'(i);
       end
       write_q <= request_write;
       index_q <= window_index[3:0];
@@ -162,10 +159,22 @@ module xtc_reg_file
 
   assign command_capture  = command_bits[0] & ~several_commands & capture_allowed;
   assign command_fit      = command_bits[1] & ~several_commands & fit_allowed;
-  assign command_swap     = command_bits[2];
   assign command_load     = command_bits[3] & ~several_commands & load_allowed;
   assign command_refused  = (command_bits[0] | command_bits[1] | command_bits[3])
                           & ~(command_capture | command_fit | command_load);
+
+  // The swap enables the live set's clock gate in the south strip, so its
+  // decode is registered while no request is seen, as the selects are, and
+  // only the request qualifies it in the action cycle.
+  logic swap_command_q;
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      swap_command_q <= request_write & request_address == 10'h004 & request_data[2];
+    end
+  end
+
+  assign command_swap = request & ~compute_reset & swap_command_q;
 
   // control and index registers
   logic [1:0] next_pair;
@@ -268,14 +277,11 @@ module xtc_reg_file
     register_value |= {32{select_status}} & status_value;
     register_value |= {32{select_pass_cycles}} & {16'd0, pass_cycles};
     register_value |= {32{select_cap_index}} & {21'd0, cap_index};
-    for (int i = 0; i < WORDS; i++) begin
-      register_value |= {32{select_pending_word[i]}} & pending_taps[32*i +: 32];
-      register_value |= {32{select_live_word[i]}} & live_taps[32*i +: 32];
-    end
+    register_value |= tap_read_word;
   end
 
-  // The multiplexer gathers the tap sets from the south strip, so its result
-  // is registered here, and the bridge's hold register loads it a cycle later.
+  // The tap sets' word comes from the south strip, so the value is registered
+  // here, and the bridge's hold register loads it a cycle later.
   logic [31:0] register_value_q;
 
   always_ff @(posedge clk) begin

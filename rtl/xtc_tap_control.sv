@@ -17,9 +17,14 @@ module xtc_tap_control
   input  logic                          auto_swap,
   output logic                          swap,
 
-  // pending writes
+  // register port
+  input  logic                          request,
+  input  logic [9:0]                    request_address,
   input  logic [PATHS*TAPS/2-1:0]       register_write,
   input  logic [31:0]                   register_data,
+  output logic [31:0]                   read_word,
+
+  // other pending writes
   input  logic                          load_read,
   input  logic [3:0]                    load_index,
   input  logic [31:0]                   load_data,
@@ -117,6 +122,33 @@ module xtc_tap_control
     end
   end
 
+  // register port, beside the sets
+  // The held request is stable from before the synchronized request rises
+  // until the handshake closes, so its data and the read selects are
+  // registered here while no request is seen. The wires from the register
+  // file then stay off the paths that start in the action cycle.
+  logic [31:0]      register_data_q;
+  logic [WORDS-1:0] read_pending;
+  logic [WORDS-1:0] read_live;
+
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      register_data_q <= register_data;
+      for (int i = 0; i < WORDS; i++) begin
+        read_pending[i] <= request_address == 10'h040 + 10'(i);
+        read_live[i]    <= request_address == 10'h060 + 10'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int i = 0; i < WORDS; i++) begin
+      read_word |= {32{read_pending[i]}} & pending_taps[32*i +: 32];
+      read_word |= {32{read_live[i]}} & live_taps[32*i +: 32];
+    end
+  end
+
   // load writes, a cycle after the read of their saved word
   logic [WORDS-1:0] load_write;
 
@@ -146,7 +178,7 @@ module xtc_tap_control
       if (compute_reset) begin
         word_fill = IDENTITY[32*i +: 32];
       end else if (register_write[i]) begin
-        word_fill = register_data;
+        word_fill = register_data_q;
       end else begin
         word_fill = result_taps[32*i +: 32];
       end
