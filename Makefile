@@ -20,7 +20,7 @@ include flow/platform.mk
 
 LEVELS := xtc_tile xtc_top
 
-.PHONY: all flow synth-tile place-tile views-tile synth-top place-top \
+.PHONY: all flow handoff synth-tile place-tile views-tile synth-top place-top \
         check-floorplan-bad check-route-bad pictures FORCE
 FORCE:
 
@@ -166,16 +166,36 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	  -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyt)
 	@tail -2 $(@D)/gds.log
 
-# views of the routed tile, each in a session of its own
-$(eval $(call stamp,xtc_tile,views,$(BUILD)/xtc_tile/final.odb $(BUILD)/xtc_tile/final.spef \
-    constraints/xtc_tile.func.sdc $(FLOW_COMMON) flow/views.tcl flow/open_pins.py))
+# views of each routed level, each in a session of its own: the abstract, a
+# timing model for each corner and the netlist
+$(foreach l,$(LEVELS),$(eval $(call stamp,$(l),views,$(BUILD)/$(l)/final.odb $(BUILD)/$(l)/final.spef \
+    constraints/$(l).func.sdc $(FLOW_COMMON) flow/views.tcl flow/open_pins.py)))
 
-$(BUILD)/xtc_tile/xtc_tile.lef: $(BUILD)/xtc_tile/views.stamp
-	$(call run,$(@D)/views_lef.log,$(call layout_env,xtc_tile) VIEW=lef $(LAYOUT) flow/views.tcl)
-	python3 flow/open_pins.py $(TECH_LEF) $(@D)/xtc_tile_abstract.lef $@
+define views_level
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
+	$$(call run,$$(@D)/views_lef.log,$$(call layout_env,$(1)) VIEW=lef $$(LAYOUT) flow/views.tcl)
+	python3 flow/open_pins.py $$(TECH_LEF) $$(@D)/$(1)_abstract.lef $$@
 
-$(BUILD)/xtc_tile/xtc_tile_%.lib: $(BUILD)/xtc_tile/views.stamp
-	$(call run,$(@D)/views_$*.log,$(call layout_env,xtc_tile) VIEW=lib CORNER=$(call upper,$*) $(LAYOUT) flow/views.tcl)
+$(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/views.stamp
+	$$(call run,$$(@D)/views_netlist.log,$$(call layout_env,$(1)) VIEW=netlist $$(LAYOUT) flow/views.tcl)
+
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	$$(call run,$$(@D)/views_$$*.log,$$(call layout_env,$(1)) VIEW=lib CORNER=$$(call upper,$$*) $$(LAYOUT) flow/views.tcl)
+endef
+$(foreach l,$(LEVELS),$(eval $(call views_level,$(l))))
+
+# Hand-off to chip integration: for each level the layout, the abstract, the
+# timing models, the netlist, the parasitics and the constraints by mode.
+HANDOFF := $(BUILD)/handoff
+handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,ss tt ff,$(BUILD)/$(1)/$(1)_$(c).lib) \
+                $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/final.spef $(foreach m,func shift,constraints/$(1).$(m).sdc)
+
+handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
+	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
+	@$(foreach l,$(LEVELS),cp $(BUILD)/$(l)/final.gds $(HANDOFF)/$(l)/$(l).gds; \
+	  cp $(BUILD)/$(l)/final.spef $(HANDOFF)/$(l)/$(l).spef; \
+	  cp $(filter-out %final.gds %final.spef,$(call handoff_files,$(l))) $(HANDOFF)/$(l)/;)
+	@ls -l $(HANDOFF)/*
 
 synth-tile: $(BUILD)/xtc_tile/synth.v
 place-tile: $(BUILD)/xtc_tile/placed.odb
@@ -248,3 +268,20 @@ pictures: $(BUILD)/xtc_tile/placed.odb $(BUILD)/xtc_top/placed.odb
 -include checks.mk
 include checks/checks.mk
 include equiv.mk
+
+# Sign-off: both levels from their sources to GDS and the hand-off views, the
+# sign-off command in full on each, and the project's own checks of the final
+# layouts. Every part runs, and the target fails where one of them failed.
+# RECORD=--record renews runs/signoff.csv from the runs.
+SIGNOFF_RUN_JOBS ?= 6
+RECORD ?=
+
+.PHONY: signoff
+signoff: flow handoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) $(RECORD) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; tail -1 $(BUILD)/signoff_$$level.log; \
+	done; \
+	$(MAKE) own-checks-final || status=1; \
+	test $$status = 0

@@ -8,7 +8,11 @@ FLOW_OUT := $(abspath $(BUILD))
 
 $(OWN)/%/placed.v: $(FLOW_OUT)/%/placed.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
-	$(call run,$(@D)/netlist.log,$(call layout_env,$*) NETLIST=$@ $(LAYOUT) checks/write_netlist.tcl)
+	$(call run,$(@D)/netlist.log,$(call layout_env,$*) STAGE=placed NETLIST=$@ $(LAYOUT) checks/write_netlist.tcl)
+
+$(OWN)/%/final.v: $(FLOW_OUT)/%/final.odb checks/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call run,$(@D)/netlist_final.log,$(call layout_env,$*) STAGE=final NETLIST=$@ $(LAYOUT) checks/write_netlist.tcl)
 
 # A scratch tree on the placed level, for the skew check while the flow has none
 $(OWN)/%/cts.odb: $(FLOW_OUT)/%/placed.odb checks/scratch_cts.tcl
@@ -118,3 +122,34 @@ check-flat-bad:
 	  FLAT_SDC=tests/cases/flat_bad/flat_bad.sdc FLAT_SPEF= FLAT_BLOCK_SPEF= PENDING=tests/cases/flat_bad/pending,$(OWN)/flat_bad); }
 
 own-checks: check-scan-tile check-scan-top check-reset-x check-slvt-tile check-slvt-top check-flat
+
+# The same checks on the final layouts, with their extracted parasitics
+.PHONY: check-scan-final check-slvt-final check-skew-final check-flat-final own-checks-final
+
+check-scan-final: $(OWN)/xtc_top/final.v $(OWN)/xtc_tile/final.v $(CELL_MODELS)
+	SIMULATION="$(SIMULATION)" python3 checks/scan_shift.py --netlist $(OWN)/xtc_tile/final.v \
+	  --flow-log $(FLOW_OUT)/xtc_tile/place.log $(addprefix --model ,$(SCAN_MODELS)) --out $(OWN)/scan_final_xtc_tile
+	SIMULATION="$(SIMULATION)" python3 checks/scan_shift.py --netlist $(OWN)/xtc_top/final.v \
+	  --block $(OWN)/xtc_tile/final.v --flow-log $(FLOW_OUT)/xtc_top/place.log \
+	  $(addprefix --model ,$(SCAN_MODELS) $(SRAM_MODELS)) --out $(OWN)/scan_final_xtc_top
+
+check-slvt-final:
+	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_tile/final.def
+	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_top/final.def
+
+check-skew-final:
+	$(MAKE) check-skew-tile SKEW_DB_xtc_tile=$(FLOW_OUT)/xtc_tile/final.odb SKEW_SPEF_xtc_tile=$(FLOW_OUT)/xtc_tile/final.spef
+	$(MAKE) check-skew-top SKEW_DB_xtc_top=$(FLOW_OUT)/xtc_top/final.odb SKEW_SPEF_xtc_top=$(FLOW_OUT)/xtc_top/final.spef
+
+check-flat-final: $(OWN)/xtc_top/final.v $(OWN)/xtc_tile/final.v
+	@$(call flat_runs,xtc_top,FLAT_MACRO_LIBS="$(SRAM_LIBS)" FLAT_BLOCKS=$(OWN)/xtc_tile/final.v \
+	  FLAT_NETLIST=$(OWN)/xtc_top/final.v FLAT_SDC=constraints/xtc_top.$$mode.sdc \
+	  FLAT_SPEF=$(FLOW_OUT)/xtc_top/final.spef \
+	  FLAT_BLOCK_SPEF="u_tile* $(FLOW_OUT)/xtc_tile/final.spef",$(OWN)/flat_final)
+
+# every own check of the final layouts, failing if any fails once all have run
+own-checks-final:
+	@status=0; for check in check-route-tile check-route-top check-scan-final check-reset-x check-slvt-final \
+	  check-skew-final check-flat-final; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	  done; test $$status = 0
+

@@ -198,12 +198,13 @@ if {[llength $blocks] > 0} {
   set intruders 0
   foreach macro $blocks {
     set halo [expr {round($macro_halo * $dbu)}]
-    set halo_y [expr {$macro in $tiles ? round($tile_halo_y * $dbu) : $halo}]
+    set halo_south [expr {$macro in $tiles ? round($tile_halo_south * $dbu) : $halo}]
+    set halo_north [expr {$macro in $tiles ? round($tile_halo_north * $dbu) : $halo}]
     set outer [$macro getBBox]
     foreach inst $cells {
       set box [$inst getBBox]
       if {[$box xMax] > [$outer xMin] - $halo && [$box xMin] < [$outer xMax] + $halo &&
-          [$box yMax] > [$outer yMin] - $halo_y && [$box yMin] < [$outer yMax] + $halo_y} {
+          [$box yMax] > [$outer yMin] - $halo_south && [$box yMin] < [$outer yMax] + $halo_north} {
         incr intruders
       }
     }

@@ -53,7 +53,13 @@ set hold_args {}
 if {[info exists hold_buffer_percent]} {
   set hold_args [list -max_buffer_percent $hold_buffer_percent]
 }
+if {[info exists hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $hold_delay_cells]
+}
 repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
+if {[info exists hold_delay_cells]} {
+  set_dont_use [get_lib_cells $hold_delay_cells]
+}
 set_case_analysis 0 [get_ports $test_enables]
 
 # Only new and resized cells move: the rest are locked while the rows are

@@ -6,6 +6,9 @@ read_db $build/final.odb
 
 if {$::env(VIEW) eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $build/${level}_abstract.lef
+} elseif {$::env(VIEW) eq "netlist"} {
+  # taps and fill carry no function, so the netlist leaves them out
+  write_verilog -remove_cells [concat $tap_cell $fill_cells] $build/$level.v
 } else {
   # The model is written from the functional SDC without its driving cells,
   # because the clock port's driver would be counted into every arc.

@@ -61,7 +61,8 @@ set sram_width [[[lindex $east_column 0] getMaster] getWidth]
 set west_height [column_height $west_column]
 set east_height [column_height $east_column]
 set halo [um $macro_halo]
-set halo_y [um $tile_halo_y]
+set halo_south [um $tile_halo_south]
+set halo_north [um $tile_halo_north]
 set grid [um $macro_grid]
 set margin [um $core_margin]
 set lane [expr {[snap [um $lane_rows] $site_width] + 2 * $halo + $site_width}]
@@ -87,8 +88,8 @@ foreach inst [$block getInsts] {
 # ratio, and the channels take up what the fixed parts leave of it.
 proc outline {strip_rows} {
   global row_height tile_width tile_height sram_width west_height east_height
-  global halo halo_y grid margin lane aspect_ratio north_share site_width
-  set core_height [expr {max($strip_rows * $row_height + $tile_height + 2 * $halo_y,
+  global halo halo_south halo_north grid margin lane aspect_ratio north_share site_width
+  set core_height [expr {max($strip_rows * $row_height + $tile_height + $halo_south + $halo_north,
     $west_height + $halo, $east_height + $halo)}]
   set core_height [snap $core_height $row_height]
   set core_width [expr {round($aspect_ratio * ($core_height + 2 * $margin)) - 2 * $margin}]
@@ -99,11 +100,11 @@ proc outline {strip_rows} {
   set east_x [expr {$west_x + $sram_width + $lane}]
   set core_width [expr {$east_x + $sram_width - $margin}]
   set south_rows [expr {int(round((1 - $north_share) * $strip_rows))}]
-  set tile_y [expr {$margin + $south_rows * $row_height + $halo_y}]
+  set tile_y [expr {$margin + $south_rows * $row_height + $halo_south}]
   set core_top [expr {$margin + $core_height}]
   set regions [list \
-    south [list $margin $margin [expr {$west_x - $halo}] [expr {$tile_y - $halo_y}]] \
-    north [list $margin [expr {$tile_y + $tile_height + $halo_y}] [expr {$west_x - $halo}] $core_top] \
+    south [list $margin $margin [expr {$west_x - $halo}] [expr {$tile_y - $halo_south}]] \
+    north [list $margin [expr {$tile_y + $tile_height + $halo_north}] [expr {$west_x - $halo}] $core_top] \
     lane [list [expr {$west_x + $sram_width + $halo}] $margin [expr {$east_x - $halo}] $core_top] \
     above_west [list [expr {$west_x - $halo}] [expr {$margin + $west_height + $halo}] \
       [expr {$west_x + $sram_width + $halo}] $core_top] \

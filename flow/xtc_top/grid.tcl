@@ -46,9 +46,9 @@ add_pdn_connect -grid top -layers [list $strap_layer M8]
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # tiles: their own M5 straps meet the M8 straps; the halo keeps the top's M5
-# straps off the tiles' pins
+# straps out of the routing channels along the tiles' pins
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {xtc_tile} \
-  -halo [list $macro_halo $tile_halo_y $macro_halo $tile_halo_y]
+  -halo [list $macro_halo $tile_halo_south $macro_halo $tile_halo_north]
 add_pdn_connect -grid tiles -layers [list $strap_layer M8]
 
 # SRAMs: M5 straps across their M4 rails

@@ -10,7 +10,14 @@ set placement_growth 1.23
 set aspect_ratio 1.25
 set core_margin 0.54
 set macro_halo 1.08
-set tile_halo_y 0.54
+# The tiles' pins stand on nearly every M5 track of their north and south
+# edges, where the strips' rows left the router no room to reach them (most of
+# the 53,642 violations of the first route were within a micron of those
+# edges). A routing channel without rows runs along each edge. The south one
+# also carries the tap bus of 480 bits, which the strip's M4 and M6 tracks
+# alone cannot hold.
+set tile_halo_south 5.4
+set tile_halo_north 2.16
 set north_share 0.5
 
 # Tiles and SRAMs stand on a 0.432 um grid, a common multiple of the site and
@@ -65,6 +72,9 @@ set pin_regions {
 set pin_mirrors {rx_in rx_out}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
+# Pins two tracks apart left their vias and end-of-line rules in conflict at
+# the die's edges; every group has room for three.
+set pin_min_tracks 3
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -138,8 +148,11 @@ set setup_margin 5
 set hold_margin 2
 
 # Every input port misses hold by some 50 ps at SS, the derates on the 450 ps
-# tree, so hold repair may add buffers up to 60% of the cell count.
+# tree. Plain buffers took 5,943 cells for it, four or five an input, in the
+# strips by the die's edges, so hold repair may also use the kit's delay
+# cells, which the list of cells kept out of the flow otherwise bars.
 set hold_buffer_percent 60
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ECO on the routed design
 set eco_setup_margin 0
