@@ -73,8 +73,8 @@ gaps            long gaps, valid in every cycle, single vectors, phase 0 across 
 arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,
                 each read back
 reset_compute   ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``
-                cycle of a register transfer, during a capture and a fit, and an access
-                in the first cycle after it
+                cycle of a register transfer, during a capture and a fit, an access
+                in the first cycle after it, and capture reads held back by it
 reset_config    ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cycle of a
                 write and of a read, with the master dropping or holding ``reg_req``, a
                 request waiting on the compute reset or on a fit, and an access in the

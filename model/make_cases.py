@@ -1145,6 +1145,15 @@ def reset_compute(bench, plan):
             yield from master.read(STATUS, 0)
             yield from master.read(PASS_CYCLES, 0)
             yield from master.read(PENDING + 0, entries_word(identity, 0))
+
+        # Capture reads held back by the reset act in the first cycle after it, long after
+        # their address was decoded. The reset clears CAP_INDEX, so they read word 0 of the
+        # output set, which the last capture wrote.
+        for offset, address in ((-3, CAP_HIGH), (-2, CAP_LOW), (-1, CAP_HIGH), (0, CAP_HIGH)):
+            reset_over_request(offset)
+            value = yield from master.read(address)
+            if not value:
+                raise ScenarioError(f"capture read of {address:#x} after the reset gives no data")
         traffic.idle()
         yield from master.wait_clk(20)
     return main()
