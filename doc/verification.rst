@@ -67,7 +67,8 @@ learn_k15       a manual capture and fit of pair 2 at k = 15 with loop delay 100
 fit_conflicts   capture, fit and load commands during a fit (refused), SAVED accesses
                 that wait for the gap, a swap and a capture read during a fit
 registers       every register and window, reset values, field rules, write-1-to-clear,
-                unmapped addresses, load of the saved set, capture read-back
+                unmapped addresses, load of the saved set, capture read-back; each
+                window word is read as a random value and as its complement
 gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
                 random taps with the rounding ties and saturation
 arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,

@@ -886,6 +886,14 @@ def registers(bench, plan):
         yield from master.write(STATUS, 0xFFFFFFFF)
         yield from master.read(STATUS, 0)
 
+        # complements of the window words, so that every bit reads back as 1 and as 0,
+        # swapped into the live set by the mixed command below
+        complement = [~word & 0xFFFFFFFF for word in pending]
+        for index in range(window):
+            yield from master.write(PENDING + index, complement[index])
+        for index in range(window):
+            yield from master.read(PENDING + index, complement[index])
+
         # refusals and write-1-to-clear
         yield from master.write(COMMAND, COMMAND_FIT)
         yield from master.read(STATUS, 0x100)
@@ -897,6 +905,8 @@ def registers(bench, plan):
         yield from master.read(STATUS, 0x100)
         yield from master.write(COMMAND, COMMAND_FIT | COMMAND_SWAP | COMMAND_LOAD_SAVED)
         yield from master.read(STATUS, 0x10100)
+        for index in range(window):
+            yield from master.read(LIVE + index, complement[index])
         yield from master.write(STATUS, 0x100)
 
         # windows, swap and load of the saved set
@@ -905,7 +915,7 @@ def registers(bench, plan):
         for index in range(window):
             yield from master.read(PENDING + index, pending[index])
         yield from master.write(LIVE + 0, 0)
-        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        yield from master.read(LIVE + 0, complement[0])
         yield from master.write(COMMAND, COMMAND_SWAP)
         for index in range(window):
             yield from master.read(LIVE + index, pending[index])
