@@ -70,7 +70,9 @@ registers       every register and window, reset values, field rules, write-1-to
                 unmapped addresses, load of the saved set, capture read-back; each
                 window word is read as a random value and as its complement
 gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
-                random taps with the rounding ties and saturation
+                random taps with the rounding ties and saturation, a set that reaches
+                chosen compressor and recode terms, and sets with large digits in
+                every tap
 arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,
                 each read back
 reset_compute   ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``

@@ -987,6 +987,14 @@ def gaps(bench, plan):
         6: [(0, 64)],
         8: [(64, 0)],
     })
+    corner = entries_from(bench.taps, {
+        0: [(64, 0)],
+        1: [(56, 6), (-40, 3), (5, -4)],
+        2: [(60, -5), (4, 2), (-3, 1)],
+        3: [(52, 4), (-6, 3), (-4, 35)],
+        6: [(3, -2), (-2, 5), (6, -3)],
+        9: [(2, 1), (-3, 40), (-40, 40)],
+    })
     program = ([1] * 50 + [0] * 120 + [1]
                + sum(([0] * gap + [1] for gap in (1, 2, 3, 5, 8, 13, 21, 34)), [])
                + [int(rng.random() < 0.5) for _ in range(80)]
@@ -1018,6 +1026,20 @@ def gaps(bench, plan):
             yield from master.write_taps(burst)
             yield from master.write(COMMAND, COMMAND_SWAP)
             traffic.run_program([1] * 40 + [0] * 3 + [1] * 20)
+            yield lambda: traffic.mode == "idle"
+
+        # Sets for heap terms that the draws above miss. The top Booth digit of a tap
+        # sets a correction bit in the I sum when it is negative (or positive, for the
+        # subtracted Q x Q terms), and the corner set sets it for tap 1 of d1 but not
+        # tap 0, and for c(3,2) tap 1 Q and tap 2 I and Q at once. Its tap 2 of d3 has a
+        # Q part ending in binary 11, whose lowest digit is -1. The wide sets give every
+        # tap the large digits that the sets above leave out.
+        wide = [random_entries(rng, bench.taps, direct=main_tap, spread=80, cross=64)
+                for main_tap in ((40, 110), (-110, -40), (40, 110))]
+        for burst in [corner] + wide:
+            yield from master.write_taps(burst)
+            yield from master.write(COMMAND, COMMAND_SWAP)
+            traffic.run_program([1] * 40)
             yield lambda: traffic.mode == "idle"
         yield from master.wait_clk(10)
         statistics = bench.compute.datapath.statistics
