@@ -68,7 +68,7 @@ fit_conflicts   capture, fit and load commands during a fit (refused), SAVED acc
                 that wait for the gap, a swap and a capture read during a fit
 registers       every register and window, reset values, field rules, write-1-to-clear,
                 unmapped addresses, load of the saved set, capture read-back; each
-                window word is read as a random value and as its complement
+                PENDING and LIVE word is read as a random value and as its complement
 gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
                 random taps with the rounding ties and saturation, a set that reaches
                 chosen compressor and recode terms, and sets with large digits in
