@@ -67,14 +67,17 @@ learn_k15       a manual capture and fit of pair 2 at k = 15 with loop delay 100
 fit_conflicts   capture, fit and load commands during a fit (refused), SAVED accesses
                 that wait for the gap, a swap and a capture read during a fit
 registers       every register and window, reset values, field rules, write-1-to-clear,
-                unmapped addresses, load of the saved set, capture read-back
+                unmapped addresses, load of the saved set, capture read-back; each
+                PENDING and LIVE word is read as a random value and as its complement
 gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
-                random taps with the rounding ties and saturation
+                random taps with the rounding ties and saturation, a set that reaches
+                chosen compressor and recode terms, and sets with large digits in
+                every tap
 arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,
                 each read back
 reset_compute   ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``
-                cycle of a register transfer, during a capture and a fit, and an access
-                in the first cycle after it
+                cycle of a register transfer, during a capture and a fit, an access
+                in the first cycle after it, and capture reads held back by it
 reset_config    ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cycle of a
                 write and of a read, with the master dropping or holding ``reg_req``, a
                 request waiting on the compute reset or on a fit, and an access in the

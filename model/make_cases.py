@@ -886,6 +886,14 @@ def registers(bench, plan):
         yield from master.write(STATUS, 0xFFFFFFFF)
         yield from master.read(STATUS, 0)
 
+        # complements of the window words, so that every bit reads back as 1 and as 0,
+        # swapped into the live set by the mixed command below
+        complement = [~word & 0xFFFFFFFF for word in pending]
+        for index in range(window):
+            yield from master.write(PENDING + index, complement[index])
+        for index in range(window):
+            yield from master.read(PENDING + index, complement[index])
+
         # refusals and write-1-to-clear
         yield from master.write(COMMAND, COMMAND_FIT)
         yield from master.read(STATUS, 0x100)
@@ -897,6 +905,8 @@ def registers(bench, plan):
         yield from master.read(STATUS, 0x100)
         yield from master.write(COMMAND, COMMAND_FIT | COMMAND_SWAP | COMMAND_LOAD_SAVED)
         yield from master.read(STATUS, 0x10100)
+        for index in range(window):
+            yield from master.read(LIVE + index, complement[index])
         yield from master.write(STATUS, 0x100)
 
         # windows, swap and load of the saved set
@@ -905,7 +915,7 @@ def registers(bench, plan):
         for index in range(window):
             yield from master.read(PENDING + index, pending[index])
         yield from master.write(LIVE + 0, 0)
-        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        yield from master.read(LIVE + 0, complement[0])
         yield from master.write(COMMAND, COMMAND_SWAP)
         for index in range(window):
             yield from master.read(LIVE + index, pending[index])
@@ -977,6 +987,14 @@ def gaps(bench, plan):
         6: [(0, 64)],
         8: [(64, 0)],
     })
+    corner = entries_from(bench.taps, {
+        0: [(64, 0)],
+        1: [(56, 6), (-40, 3), (5, -4)],
+        2: [(60, -5), (4, 2), (-3, 1)],
+        3: [(52, 4), (-6, 3), (-4, 35)],
+        6: [(3, -2), (-2, 5), (6, -3)],
+        9: [(2, 1), (-3, 40), (-40, 40)],
+    })
     program = ([1] * 50 + [0] * 120 + [1]
                + sum(([0] * gap + [1] for gap in (1, 2, 3, 5, 8, 13, 21, 34)), [])
                + [int(rng.random() < 0.5) for _ in range(80)]
@@ -1008,6 +1026,20 @@ def gaps(bench, plan):
             yield from master.write_taps(burst)
             yield from master.write(COMMAND, COMMAND_SWAP)
             traffic.run_program([1] * 40 + [0] * 3 + [1] * 20)
+            yield lambda: traffic.mode == "idle"
+
+        # Sets for heap terms that the draws above miss. The top Booth digit of a tap
+        # sets a correction bit in the I sum when it is negative (or positive, for the
+        # subtracted Q x Q terms), and the corner set sets it for tap 1 of d1 but not
+        # tap 0, and for c(3,2) tap 1 Q and tap 2 I and Q at once. Its tap 2 of d3 has a
+        # Q part ending in binary 11, whose lowest digit is -1. The wide sets give every
+        # tap the large digits that the sets above leave out.
+        wide = [random_entries(rng, bench.taps, direct=main_tap, spread=80, cross=64)
+                for main_tap in ((40, 110), (-110, -40), (40, 110))]
+        for burst in [corner] + wide:
+            yield from master.write_taps(burst)
+            yield from master.write(COMMAND, COMMAND_SWAP)
+            traffic.run_program([1] * 40)
             yield lambda: traffic.mode == "idle"
         yield from master.wait_clk(10)
         statistics = bench.compute.datapath.statistics
@@ -1145,6 +1177,15 @@ def reset_compute(bench, plan):
             yield from master.read(STATUS, 0)
             yield from master.read(PASS_CYCLES, 0)
             yield from master.read(PENDING + 0, entries_word(identity, 0))
+
+        # Capture reads held back by the reset act in the first cycle after it, long after
+        # their address was decoded. The reset clears CAP_INDEX, so they read word 0 of the
+        # output set, which the last capture wrote.
+        for offset, address in ((-3, CAP_HIGH), (-2, CAP_LOW), (-1, CAP_HIGH), (0, CAP_HIGH)):
+            reset_over_request(offset)
+            value = yield from master.read(address)
+            if not value:
+                raise ScenarioError(f"capture read of {address:#x} after the reset gives no data")
         traffic.idle()
         yield from master.wait_clk(20)
     return main()
