@@ -32,4 +32,7 @@ set spacing {}
 if {[info exists pin_min_tracks]} {
   set spacing [list -min_distance $pin_min_tracks -min_distance_in_tracks]
 }
+if {[info exists pin_corner_avoidance]} {
+  lappend spacing -corner_avoidance $pin_corner_avoidance
+}
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$spacing

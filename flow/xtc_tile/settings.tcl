@@ -26,8 +26,11 @@ set pin_regions {
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 set pin_length 0.8
-# The south edge holds 481 pins, so they stand on every free track.
+# The south edge holds 481 pins, so they stand on every free track, the
+# corners included but for the first track, where the router's M4 via to the
+# pin would leave the die. Each M5 strap closes six tracks to them.
 set pin_min_tracks 1
+set pin_corner_avoidance 0.05
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
