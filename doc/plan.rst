@@ -201,16 +201,51 @@ The sizes follow from the first synthesis at T = 3 (the record of that run is in
 runs/). A tile synthesizes to about 20,700 cells and 3,190 um2 with 2,728 flops. Scan
 flops, port buffers, the scan enable's tree and timing repair add about 16.5% at
 placement, so a core of 3,190 x 1.165 / 0.68 = 5,470 um2 holds the placed tile at 68%.
-The tile keeps 724 rows (195.48 um), chosen so that the row of eight tiles stays close
-to the die's height, and the width follows from the area: 29.70 um, 5,806 um2. Placed
-it reads 68.9%, and with the clock tree, hold buffers and the ECO 71.4%.
+The tile keeps 724 rows (195.48 um), and the width follows from the area: 29.70 um,
+5,806 um2. Placed it reads 68.9%, and with the clock tree, hold buffers and the ECO
+71.4%.
 
 At the top, the tile row takes 8 x 29.70 um plus seven channels of 2.16 um, 252.7 um.
 The SRAM columns with their lane and halos add about 42 um to the east. The top's own
 cells (about 4,300 um2 placed) at 62% need about 7,000 um2 of rows, which the north and
-south strips of 24 rows each and the east region give. The die then comes out wider
-than the planned 1.25:1 (1.41:1 with the earlier 28.35 um tile), and a taller tile of
-about 790 rows would bring it back.
+south strips and the east region give. The top's floorplan then comes to 306.84 x
+210.33 um, 1.46:1 against the planned 1.25:1.
+
+A taller and narrower tile of the same area brings the die back, because the top's
+floorplan takes its width from the tile row and its height from the tile and the
+strips. Run with tiles of other heights (each at the tile's own width rule), it gave:
+
+====== ================== ================== ======
+rows   tile (um)          die (um)           aspect
+====== ================== ================== ======
+724    29.700 x 195.48    306.84 x 210.33    1.46
+780    27.594 x 210.60    289.99 x 223.29    1.30
+790    27.216 x 213.30    286.97 x 225.72    1.27
+798    26.946 x 215.46    284.81 x 227.61    1.25
+806    26.676 x 217.62    283.51 x 229.50    1.24
+====== ================== ================== ======
+
+So 798 rows would give 1.25:1. The tile's inputs and results enter at its north and
+south edges and spread over its whole height, however (``x_data`` and ``x_en`` into
+the lanes and the clock gate copies, ``tap_data`` into ``tap_q``, the lanes out to
+``y_data``). At 798 rows these paths grew by about a tenth, the wire by 12 to 18%,
+and the routed tile missed setup at SS by 14 to 42 ps in five layouts, where it meets
+at 724 rows. The tile keeps 724 rows until these paths are given more of the cycle at
+the boundary, or the flow repairs them on the global routes as well (which took the
+miss at 798 rows from 42 to 14 ps).
+
+The south edge holds the 481 pins of ``tap_load`` and ``tap_data`` on M5, one a track.
+Each M5 strap closes six tracks to them, since a 0.12 um strap needs 0.072 um of space.
+At 724 rows the edge has 619 tracks and eleven straps, which leaves 553 tracks, 72 more
+than the pins need. At 798 rows it would have 561 tracks and ten straps, leaving 501,
+so 20 to spare.
+
+The tile's supply is the M1 rails under M5 straps of 0.12 um, 5.4 um apart for each
+net. The rails are 0.018 um wide, about 70 ohm/um, and carry most of the drop. It
+grows with the square of the strap pitch, so the straps stand at 5.4 um, where the
+tile drops 1.52% of 0.7 V on VDD and 1.01% on VSS against its share of 1.5% (at 10.8 um
+it was 4.69% and 2.35%). The interleaved straps leave VDD 4.05 um from both edges, fed
+from one side, and the worst VDD cells sit there.
 
 Timing budgets
 --------------

@@ -1,9 +1,10 @@
 # Charoite-XTC tile settings, by stage
 
 # floorplan
-# The rows are chosen so that eight tiles, the SRAM columns and the top's
-# strips make a die of 1.25:1 with the channels at their least. The width
-# then follows from the area.
+# The width follows from the area and the rows. The top's floorplan comes to
+# 1.46:1 at 724 rows and to 1.25:1 at 798 (26.946 um wide), but at 798 the
+# paths from the north and south pins across the tile's height missed setup at
+# SS by 14 to 42 ps, so the tile keeps 724 rows for now.
 set core_rows 724
 set utilization 0.68
 
