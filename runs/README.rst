@@ -119,3 +119,14 @@ The record of each run is in the file that the last column names.
      - 5 (V1.S.3)
      - 4,146
      - tile_signoff.rst
+   * - tile, supply straps at 5.4 um and two-cut rail vias
+     - e4f28a7
+     - tile
+     - sign-off (ir, drc, slack, clocks, layout)
+     - +19.3
+     - 0
+     - 9.4
+     - 0
+     - 1 (V1.S.3)
+     - 4,361
+     - tile_signoff.rst
