@@ -1,9 +1,10 @@
 # Charoite-XTC tile settings, by stage
 
 # floorplan
-# The rows are chosen so that eight tiles, the SRAM columns and the top's
-# strips make a die of 1.25:1 with the channels at their least. The width
-# then follows from the area.
+# The width follows from the area and the rows. The top's floorplan comes to
+# 1.46:1 at 724 rows and to 1.25:1 at 798 (26.946 um wide), but at 798 the
+# paths from the north and south pins across the tile's height missed setup at
+# SS by 14 to 42 ps, so the tile keeps 724 rows for now.
 set core_rows 724
 set utilization 0.68
 
@@ -26,18 +27,25 @@ set pin_regions {
 set pin_hor_layers {M4}
 set pin_ver_layers {M5}
 set pin_length 0.8
-# The south edge holds 481 pins, so they stand on every free track.
+# The south edge holds 481 pins, so they stand on every free track, the
+# corners included but for the first track, where the router's M4 via to the
+# pin would leave the die. Each M5 strap closes six tracks to them.
 set pin_min_tracks 1
+set pin_corner_avoidance 0.05
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # grid
+# The M1 rails carry the drop, at 70 ohm/um, so the straps stand close: at
+# 10.8 um a net dropped 4.7%, at 5.4 um 1.5%. A quarter of the pitch is a whole
+# number of sites, so that every strap is centred on the site grid.
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-set strap_pitch 10.8
+set strap_pitch 5.4
+set rail_cuts 2
 
 # scan
 set scan_chains {clk *}
