@@ -7,12 +7,9 @@ include tools/equiv.mk
 # The check needs real paths, so the folder is found behind the build link.
 EQUIV_DIR := $(or $(realpath $(BUILD)),$(abspath $(BUILD)))/equiv
 
-# last netlist of each level
-# The placed netlists are proved. The routed tile's is not yet: the clock tree
-# copies each clock gate once for every band of registers, and the check finds
-# no partner for the copies (no answer after 8 minutes).
-xtc_tile_LAST_DB := $(BUILD)/xtc_tile/placed.odb
-xtc_top_LAST_DB := $(BUILD)/xtc_top/placed.odb
+# last netlist of each level, after the ECO stage
+xtc_tile_LAST_DB := $(BUILD)/xtc_tile/final.odb
+xtc_top_LAST_DB := $(BUILD)/xtc_top/final.odb
 
 # level facts
 xtc_tile_EQUIV_RTL := $(TILE_RTL)

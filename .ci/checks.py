@@ -24,9 +24,9 @@ FUNCTION = [
     ("flat_check_fails", "make check-flat-bad"),
 ]
 
-# layout lane: the tile through detailed routing to GDS, the top as far as it goes
-# today (through its clock tree: its detailed route does not converge yet), then the
-# early sign-off, the floorplan, equivalence and scan checks
+# layout lane: both levels through detailed routing and the ECO stage to their
+# extracted parasitics (the tile to GDS and its views), then the route checks, the
+# early sign-off, the floorplan, equivalence of the last netlists and scan checks
 LAYOUT = [
     ("flow_tile", "make gds-tile views-tile"),
     ("route_tile", "make check-route-tile"),
@@ -34,7 +34,8 @@ LAYOUT = [
     ("early_tile", "make early-tile"),
     ("floorplan_tile", "make check-floorplan-tile"),
     ("floorplan_check_fails", "make check-floorplan-bad"),
-    ("flow_top", "make cts-top"),
+    ("flow_top", "make final-top"),
+    ("route_top", "make check-route-top"),
     ("early_top", "make early-top"),
     ("floorplan_top", "make check-floorplan-top"),
     ("equiv_tile", "make equiv-tile"),

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it. Each fault below was shown with a failing case, and the plan
-carries its fix. A second reading of the plan added R1 to R3.
+carries its fix. A second reading of the plan added R1 to R3, and the first layouts
+of the top added R4 and R5.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,24 @@ carries its fix. A second reading of the plan added R1 to R3.
        level until the ``clk`` side has seen it; address and data never change before the
        handshake closes.
      - run reset_config (a request waiting on ``rst_n`` and on a fit, then cancelled)
+   * - R4
+     - The first detailed route of the top ended with 53,642 violations, most within a
+       micron of the tiles' pin edges. A tile has 481 tap pins on 618 M5 tracks of its
+       south edge, while M7 over it has 464 tracks, so the pins cannot all be reached
+       from above, and the strips' rows left no room below them.
+     - high
+     - A row-free routing channel along each pin edge (10.8 um south for the tap bus,
+       4.32 um north), the nets into the tap pins kept to M4 to M6, and hold repair
+       with the kit's delay cells in place of four or five buffers an input.
+     - the top's routing runs (runs/ top routing record)
+   * - R5
+     - The register file's read multiplexer gathers the tap sets from the south strip
+       into the bridge's hold register in the east region, 154 ps short of the cycle at
+       placement; the pending writes and the swap took the same 200 um in their action
+       cycle.
+     - medium
+     - Every read completes in the cycle after its action from a registered value, and
+       the tap control registers its write data, read selects and the swap decode
+       while no request is seen.
+     - run registers and the other bench runs; the top's placed and routed timing
+

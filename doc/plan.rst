@@ -182,6 +182,15 @@ west column is flipped (MY) so that both columns face the lane between them. The
 narrow column of cells anywhere, because rows shorter than 14 um beside a macro get no
 well taps from the stock command.
 
+A routing channel without rows runs along each pin edge of the tile row, between the
+tiles and the strips. A tile has 481 tap pins on its south edge, more than the 464
+tracks of M7 over the tile, so the top can reach them only from below. The pins stand
+on M3 and M5 with a free track beside each, because drops on neighbouring tracks broke
+the end-of-line rules where every M5 track held a pin. The south channel (10.8 um)
+carries the tap bus as 480 horizontal trunks on M2, M4 and M6, about 64 tracks a
+micron, with a drop on M3 or M5 to every pin. The north channel (4.32 um) takes the
+drops to the sample and result pins.
+
 The sample and result buses cross the north strip and the tiles, the live set runs along
 the south strip, and the pass-through crosses the tile row on M7. Tiles route on M1 to
 M5 with their supply straps on M5, so M6 and M7 over them belong to the top. The top's

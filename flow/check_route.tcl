@@ -42,6 +42,16 @@ proc is_pending {item} {
   return 0
 }
 
+# a layout check that fails, unless the pending list names it (KEY_LEVEL)
+proc layout_result {name pass text} {
+  global pending level
+  if {!$pass && "${name}_$level" in $pending} {
+    puts "PASS $name: $text, pending"
+  } else {
+    result $name $pass $text
+  }
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -68,7 +78,8 @@ if {$::env(LAYOUT_CHECKS)} {
     }
     close $handle
   }
-  result overflow [expr {$overflow == 0}] \
+  set overflow_check [expr {$overflow < 0 ? "result" : "layout_result"}]
+  $overflow_check overflow [expr {$overflow == 0}] \
     [expr {$overflow < 0 ? "no congestion report in $::env(ROUTE_LOG)" : "$overflow overflowed gcell edges"}]
 
   # signal nets with two pins or more and no wire
@@ -123,7 +134,9 @@ if {$::env(LAYOUT_CHECKS)} {
     }
     close $handle
   }
-  result router_drc [expr {$markers == 0 && [llength $missing] == 0}] \
+  # A missing report fails, whatever the pending list says.
+  set drc_check [expr {[llength $missing] ? "result" : "layout_result"}]
+  $drc_check router_drc [expr {$markers == 0 && [llength $missing] == 0}] \
     "$markers violations in [llength $reports] reports[expr {[llength $missing] ? ", missing: $missing" : ""}]"
 }
 

@@ -13,5 +13,5 @@ check_power_grid -net VSS
 report_design_area
 
 set_extraction_rules_file $::env(RCX_RULES)
-extract_parasitics
+extract_layout [expr {[info exists extract_with_faults] && $extract_with_faults}]
 write_spef $build/final.spef

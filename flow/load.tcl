@@ -28,6 +28,11 @@ if {[llength $corners] > 1} {
 
 # hooks of the layout tool, if it has any
 proc before_repair {} {}
+proc keep_routing_layers {nets layers} {}
+proc finish_routes {} {}
+proc extract_layout {keep_faults} {
+  extract_parasitics
+}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
 }

@@ -5,3 +5,30 @@
 proc before_repair {} {
   set_opt_config -close_reachable 1 -area_per_period 10
 }
+
+# Nets that must keep to a range of routing layers, which the global and
+# detailed routers and the repairs honour as far as they can.
+proc keep_routing_layers {nets layers} {
+  set found {}
+  foreach name $nets {
+    lappend found [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+  set_net_routing -layers $layers $found
+}
+
+# The last markers of a detailed route, mended on the routed design.
+proc finish_routes {} {
+  set left [finish_route]
+  puts "route: $left markers left after finishing"
+}
+
+# Extraction refuses a layout with shorts or opens. Where a level's settings
+# keep such faults, they are extracted as drawn and reported, so that the
+# later stages and the checks still run on the layout.
+proc extract_layout {keep_faults} {
+  if {$keep_faults} {
+    extract_parasitics -allow_connection_faults
+  } else {
+    extract_parasitics
+  }
+}

@@ -21,16 +21,18 @@ set pin_regions {
   north 0 1 {clk x_en x_data[*] y_data[*] scan_en scan_in[*] scan_out[*]}
   south 0 1 {tap_load tap_data[*]}
 }
-# Every pin is on M5, the tile's top layer, so that the top can reach it from
-# M6 and M7 over the tile. The pins are long enough for the top's vias to
-# stagger along them.
+# M7 over a tile has fewer tracks than its south edge has pins, so the top
+# reaches the pins from its routing channels, on M3 and M5, each pin on its
+# own track. Pins on every M5 track left the line ends of those wires in
+# conflict, so the pins stand on M3 and M5 with a free track beside each:
+# the south edge's 481 pins then take about 480 of 720 places. They are long
+# enough for the top's vias to stagger along them. Of the corners only the
+# first track is kept free, where the router's M4 via to the pin would leave
+# the die.
 set pin_hor_layers {M4}
-set pin_ver_layers {M5}
+set pin_ver_layers {M3 M5}
 set pin_length 0.8
-# The south edge holds 481 pins, so they stand on every free track, the
-# corners included but for the first track, where the router's M4 via to the
-# pin would leave the die. Each M5 strap closes six tracks to them.
-set pin_min_tracks 1
+set pin_min_tracks 2
 set pin_corner_avoidance 0.05
 
 # taps
@@ -39,13 +41,13 @@ set tap_distance 25
 
 # grid
 # The M1 rails carry the drop, at 70 ohm/um, so the straps stand close: at
-# 10.8 um a net dropped 4.7%, at 5.4 um 1.5%. A quarter of the pitch is a whole
-# number of sites, so that every strap is centred on the site grid.
+# 10.8 um a net dropped 4.7%, at 5.4 um about 1%. A quarter of the pitch is a
+# whole number of sites, so that every strap is centred on the site grid.
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
 set strap_pitch 5.4
-set rail_cuts 2
+set rail_cut_pitch 0.054
 
 # scan
 set scan_chains {clk *}

@@ -13,11 +13,13 @@ set macro_halo 1.08
 # The tiles' pins stand on nearly every M5 track of their north and south
 # edges, where the strips' rows left the router no room to reach them (most of
 # the 53,642 violations of the first route were within a micron of those
-# edges). A routing channel without rows runs along each edge. The south one
-# also carries the tap bus of 480 bits, which the strip's M4 and M6 tracks
-# alone cannot hold.
-set tile_halo_south 5.4
-set tile_halo_north 2.16
+# edges). M7 over a tile has fewer tracks than the tile has tap pins, so
+# those pins can only be reached on M5 from below. A routing channel without
+# rows therefore runs along each pin edge. The south one carries the tap bus,
+# 480 trunks on M2, M4 and M6 (about 64 tracks a micron) with a drop on M5 to
+# every pin, and the north one the drops to the sample and result pins.
+set tile_halo_south 10.8
+set tile_halo_north 4.32
 set north_share 0.5
 
 # Tiles and SRAMs stand on a 0.432 um grid, a common multiple of the site and
@@ -45,16 +47,31 @@ set unit_bands {
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
+set clock_routing_layers M5-M7
 
-# The global route of the top still overflows on some 100 gcell edges, at the
-# feedback inputs and over the rx_in pins, so the stage goes on to detailed
-# routing with them rather than stopping.
+
+# The tiles' south edge has more tap pins than M7 over the tile has tracks,
+# so the nets into them keep to M3 to M6 and reach the pins on M3 and M5 from
+# the channel below the tile row.
+set block_pin_layers {tap_* M3-M6}
+
+# The global route of the top closed without overflow once the channels
+# were in, but the stage goes on to detailed routing with an overflow rather
+# than stopping, so that the route check reports it.
 set route_with_overflow 1
 
-# The detailed route of the top did not converge (25,000 violations after 5
-# iterations, at the pins of the north and south edges and the west inputs),
-# so its iterations are capped until those pin regions are reworked.
-set route_iterations 6
+# The detailed route converged slowly at the tiles' tap pins (4,303
+# violations after five iterations), so it gets more than the six that it had.
+set route_iterations 16
+
+# The first pass stopped with 2,853 violations, and a second one on the
+# nets that it left took a copy of that layout to 425 in twelve iterations.
+set reroute_iterations 24
+
+# The shorts that the route still leaves are extracted as drawn, so that the
+# ECO, the timing and the checks run on the layout; the route check and the
+# sign-off report them.
+set extract_with_faults 1
 set eco_route_iterations 3
 
 # pins, by edge and stretch as shares of the edge from its west or south end;
