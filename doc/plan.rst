@@ -222,7 +222,8 @@ south strips and the east region give. The top's floorplan then comes to 306.84 
 
 A taller and narrower tile of the same area brings the die back, because the top's
 floorplan takes its width from the tile row and its height from the tile and the
-strips. Run with tiles of other heights (each at the tile's own width rule), it gave:
+strips. Run with tiles of other heights (each at the tile's own width rule), and
+before the routing channels along the pin edges were added, it gave:
 
 ====== ================== ================== ======
 rows   tile (um)          die (um)           aspect
@@ -243,11 +244,11 @@ at 724 rows. The tile keeps 724 rows until these paths are given more of the cyc
 the boundary, or the flow repairs them on the global routes as well (which took the
 miss at 798 rows from 42 to 14 ps).
 
-The south edge holds the 481 pins of ``tap_load`` and ``tap_data`` on M5, one a track.
-Each M5 strap closes six tracks to them, since a 0.12 um strap needs 0.072 um of space.
-At 724 rows the edge has 619 tracks and eleven straps, which leaves 553 tracks, 72 more
-than the pins need. At 798 rows it would have 561 tracks and ten straps, leaving 501,
-so 20 to spare.
+The south edge holds the 481 pins of ``tap_load`` and ``tap_data``. With one pin on
+every M5 track the top's drops to them broke the end-of-line rules, so the pins stand
+on M3 and M5 with a free track beside each. At 724 rows the edge has 825 M3 tracks and
+619 M5 tracks, less six for each of the eleven M5 straps (a 0.12 um strap needs 0.072
+um of space), so about 690 places for the 481 pins.
 
 The tile's supply is the M1 rails under M5 straps of 0.12 um, 5.4 um apart for each
 net. The rails are 0.018 um wide, about 70 ohm/um, and carry most of the drop. It

@@ -268,7 +268,12 @@ if {[info exists max_wire_length]} {
 }
 set_opt_config -keep_sizing_vt 1
 before_repair
+# The clock gate copies load the test enables' nets, which repair leaves
+# alone under case analysis, so the enables are freed for it (the tile's
+# gates' SE pins read 483 ps of slew against 320 at sign-off otherwise).
+unset_case_analysis [get_ports $test_enables]
 repair_design {*}$repair_args
+set_case_analysis 0 [get_ports $test_enables]
 # After the tree the derates on its 250 ps cost each path some 30 ps, which
 # sizing alone did not win back; swaps to SLVT are allowed from here on.
 repair_timing -setup -setup_margin $setup_margin

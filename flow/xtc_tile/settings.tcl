@@ -41,13 +41,13 @@ set tap_distance 25
 
 # grid
 # The M1 rails carry the drop, at 70 ohm/um, so the straps stand close: at
-# 10.8 um a net dropped 4.7%, at 5.4 um about 1%. A quarter of the pitch is a
-# whole number of sites, so that every strap is centred on the site grid.
+# 10.8 um a net dropped 4.7%, at 5.4 um 1.5%. A quarter of the pitch is a whole
+# number of sites, so that every strap is centred on the site grid.
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
 set strap_pitch 5.4
-set rail_cut_pitch 0.054
+set rail_cuts 2
 
 # scan
 set scan_chains {clk *}
