@@ -307,6 +307,20 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
 detailed_placement
 
+# Setup repair rebuffers nets of the test enables too, which the earlier
+# repair of design rules cannot see (one buffer ended up driving the SE pins of
+# 38 clock gate copies over the tile's height), so where a level asks for it
+# the rules are repaired once more with the enables freed. At the top the
+# strips are too full for it: the new buffers were legalized far off and a
+# sample net into tile 2 took 764 ps more.
+if {[info exists repair_enables_last] && $repair_enables_last} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports $test_enables]
+  repair_design {*}$repair_args
+  set_case_analysis 0 [get_ports $test_enables]
+  detailed_placement
+}
+
 check_placement
 estimate_parasitics -placement
 report_design_area

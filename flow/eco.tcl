@@ -60,6 +60,11 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
 if {[info exists hold_delay_cells]} {
   set_dont_use [get_lib_cells $hold_delay_cells]
 }
+# the design rules of what the repairs changed, the test enables' nets among
+# them, where the level asks for it
+if {[info exists repair_enables_last] && $repair_enables_last} {
+  repair_design
+}
 set_case_analysis 0 [get_ports $test_enables]
 
 # Only new and resized cells move: the rest are locked while the rows are

@@ -89,8 +89,9 @@ if {[info exists reroute_iterations] && [file exists $build/route_drc.rpt]} {
     }
   }
   puts "route: $rerouted nets in violation routed again"
+  # The router rests after two starts that end alike, unless its seed changes.
   detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -droute_end_iter $reroute_iterations -top_routing_layer $max_routing_layer -verbose 1
+    -droute_end_iter $reroute_iterations -top_routing_layer $max_routing_layer -or_seed 1 -verbose 1
 }
 
 finish_routes

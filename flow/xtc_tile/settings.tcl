@@ -66,6 +66,10 @@ set cts_max_skew 15
 set clock_wire_layers {M4 M5}
 set clock_gate_sinks 24
 
+# The clock gate copies hang on the scan enable's nets, which setup repair
+# may rebuffer, so the design rules are repaired last with the enables freed.
+set repair_enables_last 1
+
 # Repair after the tree. Hold inside the tile reads some 5 ps worse in flat
 # timing at the top than alone, so the tile keeps that much in hand.
 set setup_margin 5
