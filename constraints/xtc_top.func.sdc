@@ -59,11 +59,17 @@ set_output_delay {*}$config -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # ports count from that clock.
 set compute_scan_in {}
 set compute_scan_out {}
+# Some readers escape the brackets of bus bits in port names, so the names
+# are compared with the escapes taken out.
 foreach port [get_ports {scan_in[*] scan_out[*]}] {
-  switch -glob [get_name $port] {
-    scan_in\[48\] - scan_out\[48\] {}
-    scan_in* { lappend compute_scan_in $port }
-    default { lappend compute_scan_out $port }
+  set name [string map {\\ {}} [get_name $port]]
+  if {$name in {scan_in[48] scan_out[48]}} {
+    continue
+  }
+  if {[string match scan_in* $name]} {
+    lappend compute_scan_in $port
+  } else {
+    lappend compute_scan_out $port
   }
 }
 set_input_delay {*}$compute -max 100 [get_ports {scan_en test_mode}]
