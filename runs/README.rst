@@ -130,3 +130,38 @@ The record of each run is in the file that the last column names.
      - 1 (V1.S.3)
      - 4,361
      - tile_signoff.rst
+   * - tile, final flow, whole sign-off
+     - abf077b
+     - tile
+     - sign-off
+     - +7.7
+     - 0
+     - 8.2
+     - 0
+     - 14 (V1.S.3)
+     - 4,109
+     - tile_signoff.rst
+
+   * - top, channels 5.4 and 2.16 um, delay cells for hold
+     - 3a3d26c
+     - top
+     - detailed route
+     - -2.4 (after the tree)
+     - -2.4
+     - 7.7
+     - 70 edges
+     - 16,676
+     - not read
+     - top_routing.rst
+
+   * - top, channels 10.8 and 4.32 um, tile pins on M3 and M5
+     - abf077b
+     - top
+     - final
+     - -325.7
+     - not read
+     - -22.4 (shift, FF)
+     - 3 edges
+     - 115,484 markers
+     - not read
+     - top_routing.rst

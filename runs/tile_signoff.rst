@@ -151,3 +151,29 @@ Left open: VDD drop (edge straps, above), the one V1.S.3 marker, which pairs an 
 grid cut with a router cut on an FAx1 pin off the site grid (6.786 um, 9 nm beside
 it), and the outline. The drc deck ran on 36 of 60 windows, so the other windows are
 unchecked. The tile's whole sign-off run, with --record, was not made.
+
+Whole run on the final flow (commit abf077b)
+--------------------------------------------
+
+The grid with two-cut rail vias went into the flow together with the pins on M3 and M5
+(a free track beside each, for the top's drops) and a last repair of the design rules
+with the test enables freed. That repair mends the SE pins of the clock gate copies,
+which one buffer had been driving over the tile's height (483 ps of slew against 320).
+The whole run, with ``--record``, gave:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   FAIL  ir           2 of 3 items passed   (drop 1.26%; the fail is the stale VDD row)
+   OPEN  drc          3 of 4 items passed
+         fail rule/V1.S.3: 14 of 'Min. corner-to-corner spacing between two V1 instances'
+   FAIL  record       (the stale pending row; 16 figures written to runs/signoff.csv)
+   figures: setup_slack_ns=0.0077 hold_slack_ns=0.008228 cell_area_um2=4109.4
+            power_mw=18.545 ir_drop_pct=1.26
+
+So the drop meets the tile's share on this layout (1.26%, against 1.52% on the probe
+layout), and electrical and slack pass. The two rows that no longer cover a failure
+are removed. The V1.S.3 markers are 14 here against one on the probe layout with the
+same rail vias; they are not traced yet and stay pending. The deck ran on 36 of 60
+windows.

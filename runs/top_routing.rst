@@ -52,10 +52,46 @@ top's registers were clocked 118 ps later than the tree stage reckoned and the t
 pins 76 ps later, which put a setup path into tile 0's taps from +83.6 ps to -34.4 ps.
 The clock nets now keep to M5 to M7, the layers that the tree's estimate assumed.
 
+Tile pins on M3 and M5 and a second pass (commit abf077b)
+---------------------------------------------------------
+
+With the tile's pins on M3 and M5 and a free track beside each, the first pass on one
+placement fell to 2,853 violations in five iterations, against 8,385 with a pin on
+every M5 track, and the north edge and the strips were nearly clean. Most of what was
+left were the SRAMs' pins, one marker for each against their abstract's M4
+obstruction (about 1,030; the SRAMs have no drawn layout), and some hundreds at the
+tiles' south pins. Routed again in a session of its own, the nets in violation of that
+copy fell to 425 in twelve iterations.
+
+The flow therefore routes the nets in violation a second time. On the final run's
+placement, whose setup after the tree was -113.6 ps at SS, the first pass ended at
+8,878, and the second pass, in the same session, rested after two iterations at 43,397
+(``DRT-9976``: two starts that end alike), so the stage ended with 46,009 markers and
+the ECO stage's route added more, 115,484 in all. Its shorts are extracted as drawn so
+that the ECO stage, the timing and the checks run on the layout.
+
+::
+
+   FAIL overflow: 3 overflowed gcell edges
+   FAIL router_drc: 115484 violations in 2 reports
+   FAIL setup/func/SS: worst slack -325.7 ps
+   PASS hold/func/SS: worst slack 2.3 ps
+   FAIL setup/func/FF: worst slack -0.4 ps
+   FAIL hold/shift/SS: worst slack -15.5 ps
+   FAIL hold/shift/FF: worst slack -22.4 ps
+
+The route check first refused the functional SDC: a glob pattern meant to leave the
+``cfg_clk`` chain's scan ports out of the ``clk`` list matched neither, so each port had
+both clocks' budgets. The flow's timer kept the last, and the check's timer, like the
+sign-off's, refused the file. Commit a0d2612 corrects the SDC, and the figures above are
+from the layout of commit abf077b read with it. Equivalence of the top's netlist after
+the ECO stage is proved, the scan shift passes through all 62 chains, and SLVT is 5.6%.
+
 Next
 ----
 
-The tile's pins move to M3 and M5 with a free track beside each, and the top's tap
-nets may then use M3 to M6. The setup misses after the tree (``tap_load``, ``x_data``,
-``y_data`` and the pass-through crossing) and the clock routes' extra latency are the
-work after that.
+The second pass goes into a session of its own, from the first pass's database. The
+placement varies by over 150 ps of setup between runs of nearly the same netlist, so
+the paths from the strips into the tiles and the pass-through crossing need their own
+budget, or registers closer to the tile row, and the clock routes' extra latency must be
+balanced after the global route.

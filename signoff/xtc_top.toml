@@ -66,3 +66,32 @@ name = "*rst_n"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# clock-domain crossings of the register-port bridge, and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bridge.acknowledge", "u_control.u_bridge.request_level", "u_control.u_bridge.seen"]
+reason = "handshake levels of the bridge, each through a two-stage synchronizer (interface specification, section Register port)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+reason = "asynchronous compute reset, synchronized before use"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_control.u_bridge.u_cfg_reset.stage1"]
+reason = "asynchronous configuration reset, synchronized before use"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge.read_hold"]
+to = ["u_control.u_bridge.rdata_q"]
+reason = "read data held from before the acknowledge level rises until the handshake closes; loaded on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bridge.held_write", "u_control.u_bridge.held_address", "u_control.u_bridge.held_data"]
+reason = "request held from before the request level rises until the handshake closes; used only while the synchronized request is high"

@@ -11,14 +11,15 @@ bus through three register stages. Eight identical hardened tiles (one output ph
 each) stand in a row, with the top's feeders, collector, tap sets, learning loop,
 register port and nine SRAMs around them.
 
-![placed top level](runs/xtc_top_placed.png)
+![routed top level](runs/xtc_top_final.png)
 
-**Status: not signed off.** The tile is routed to GDS with its views, and its full
-sign-off run passes 24 checks and fails ir, drc and record (see
-`runs/tile_signoff.rst`). The top is placed and has its clock tree, but its detailed
-route does not converge yet. The figures below come from commit `7ec4153` (a clean
-clone run of the CI at that commit, and the tile's sign-off run), unless a row says
-otherwise.
+**Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run (commit
+`abf077b`, recorded in `runs/signoff.csv`) passes every check but the V1 corner-spacing
+rule (14 markers, pending) and its stale pending rows, which the next commit removes.
+The top routes to GDS with router markers left and its timing not closed; its whole
+sign-off run is in `runs/top_signoff.rst`. RTL freeze is declared at commit `bf315ec`
+(below). Figures come from the layouts of commit `abf077b`, with the top's SDC as
+corrected in commit `a0d2612`, unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -26,48 +27,56 @@ otherwise.
 | input to output latency | at most 10 cycles | 6 cycles | testbench, workload run |
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
-| outputs against the model | bit for bit | 11 of 11 runs pass | sign-off `bench` check |
-| coverage, lines and branches | at least 90% | 98.6% and 97.4% (top) | sign-off `coverage`, commit `4d34362` |
-| mutants caught | 26 of 30, 14 of 20 control | tile 29 of 30; top 24 to 25 of 30 (open) | sign-off `mutants` |
-| setup slack at SS, tile | 0 | +10.6 ps at sign-off (+3.2 ps in the flow) | runs/tile_signoff.rst |
-| hold slack, tile | 0 | +9.6 ps at FF, +15.8 ps in shift | runs/tile_routing.rst |
-| setup slack at SS, top | 0 | -154.2 ps placed, -130.8 ps after the tree (open) | runs/top_routing.rst |
-| clock skew, tiles and top | at most 120 ps | tile 5 to 9 ps; top and tiles 51 to 56 ps (commit `4f181ee`) | skew check |
-| port registers around their mean | within 32 ps | tile 4.5 ps; top 25.6 ps worst (commit `4f181ee`) | skew check |
-| SLVT share | at most 28% | 6.1% tile, 8.1% top | SLVT check |
-| utilization, tile | 68% | 68.9% placed, 71.4% routed | floorplan check |
-| utilization, top | 62% | 61.5% placed | floorplan check |
-| aspect of the die | about 1.25:1 | 1.46:1 (306.8 x 210.3 um, open) | placed DEF |
+| outputs against the model | bit for bit | 15 of 15 bench items (top), 13 of 13 (tile) | sign-off `bench` |
+| coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
+| mutants caught | 26 of 30, 14 of 20 control | tile passes; top 29 of 30 and 18 of 20 | sign-off `mutants` |
+| setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
+| hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
+| setup slack at SS, top | 0 | -325.7 ps (open) | route check |
+| hold slack, top | 0 | +2.3 ps functional; -15.5 ps (SS), -22.4 ps (FF) in shift (open) | route check |
+| router violations | 0 | tile 0; top 115,484 markers (open) | route check |
+| static IR drop, tile's share | at most 1.5% | 1.26% | sign-off `ir` |
+| SLVT share | at most 28% | 5.6% top (placed) | SLVT check |
+| utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
+| utilization, top | 62% | 50.4% at the floorplan, 66.9% placed (open) | floorplan check |
+| aspect of the die | about 1.25:1 | 306.84 x 222.21 um, 1.38:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.16 um | floorplan check |
-| scan chain length | at most 500 flops | 455 (tile), 466 (top) | floorplan and scan checks |
-| static IR drop, tile's share | at most 1.5% | 4.69% VDD, 2.35% VSS (open) | sign-off `ir`, runs/tile_signoff.rst |
-| placed cells | about 340,000 | 255,012 at TAPS = 3, the largest size | 8 x 28,312 routed tile + 28,516 top |
+| scan chain length | at most 500 flops | 472 (top), all 62 chains shift | scan check |
+| equivalence of the last netlists | proved | both levels, after the ECO stage | `make equiv-tile equiv-top` |
+| placed cells | about 340,000 | 255,012 at TAPS = 3, the largest size (commit `7ec4153`) | 8 x 28,312 routed tile + 28,516 top |
+
+## RTL freeze
+
+The RTL is frozen from commit `bf315ec`. Its last changes came from the first layouts:
+every register read completes in the cycle after its action (a one-cycle change at the
+register port, in the specification and the model), and the tap control decodes its
+writes, reads and the swap beside the tap sets (no change at the ports). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Closed and open
 
 Closed: the specification and plan (doc/), the reference model and its vectors, the
-RTL of both levels at full size, the testbench (all runs pass on the RTL and on the
-tile's netlists), constraints for both modes, synthesis and placement of both levels
-with scan, the tile's clock tree, routing, ECO stage, GDS and views, the floorplan,
-route, scan-shift, four-state reset, skew and SLVT checks, and equivalence of the placed
-netlists at both levels.
+RTL of both levels at full size, the testbench (all runs pass on the RTL and the
+netlists), the mutant bars at both levels, constraints for both modes, the flow from
+synthesis to GDS at both levels with scan, clock trees, routing, an ECO stage and
+extraction, the tile's views for the top, the hand-off target (`make handoff`), the
+tile's supply grid (drop 1.26%), equivalence of the netlists after the ECO stage at both
+levels, the scan shift through all 62 chains, and the four-state reset check.
 
-Open:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Top timing. The register file's read multiplexer reaches the bridge's read hold
-  across the east region in one cycle and misses by 154 ps at placement. The RTL change
-  that follows is a register stage on plain reads, so that they complete in the cycle
-  after their action as SAVED reads do (a change of one cycle at the register port,
-  which the interface specification and the model must take too).
-- Top routing. Detailed routing stalls at the die's north and south edges between the
-  port nets and the pass-through bands, and the die is 1.46:1 against 1.25:1.
-- The top's mutant bar (25 of 30), the tile's IR drop and DRC items of its sign-off,
-  equivalence of the routed tile by the project's own check (the sign-off command's
-  passes), flat timing on routed parasitics, power and IR at the top, the hand-off views
-  of the block, and the full sign-off at the top. RTL freeze is not declared.
+- Top routing: the route stage's second pass rests in the session of the first and
+  leaves 46,009 markers; in a session of its own it cleared a copy of an earlier route
+  to 425. About 1,030 markers are the SRAMs' pins against their abstract's obstruction.
+- Top timing: setup at SS misses by 325.7 ps on the paths from the strips into the tiles
+  and the pass-through crossing, which the routing channels lengthened, and the clock
+  routes run longer than the tree's estimate. Shift-mode hold misses by up to 22.4 ps.
+- The top's crossings are listed in `signoff/xtc_top.toml` after its whole run found them
+  unlisted; the tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed
+  utilization; flat timing on the routed parasitics and the top's power and drop, which
+  need the routed top to be clean first.
 
-Each miss stands in `signoff/pending` with its figure and cause.
-
+## Layout of the repository
 ## Layout of the repository
 
 | folder | contents |
@@ -93,11 +102,16 @@ should survive a new clone.
 
 - `make` builds both levels from synthesis to GDS (`gds-tile`, `gds-top`), with the
   tile's views; the stages are `synth-`, `place-`, `cts-`, `route-`, `eco-`, `final-`
-  and `gds-` with `tile` or `top`, and each is redone only when its inputs change. The
-  top's route stage does not complete yet.
+  and `gds-` with `tile` or `top`, and each is redone only when its inputs change.
+- `make handoff` gathers the hand-off views of both levels (GDS, LEF, Liberty at SS,
+  TT and FF, netlist, SPEF and SDC) in `build/handoff/`.
+- `make signoff` rebuilds both levels to GDS and the views, runs the sign-off command in
+  full on each and the project's own checks on the final layouts, and fails where one
+  fails (`RECORD=--record` renews `runs/signoff.csv`).
 - `make check-floorplan-tile`, `check-route-tile`, `check-scan-tile`, `check-skew-tile`,
   `check-slvt-tile` (and `-top`), `check-reset-x`, `check-flat`, `equiv-tile` and
   `equiv-top` are the project's own checks; each has a `-bad` twin that must fail.
+  `own-checks-final` runs them on the final layouts.
 - `make cases` writes the vectors again from the model; `make check-cases` checks that
   the committed ones are what the model gives.
 - `make function-top`, `make function-tile` run the sign-off command's function checks;
