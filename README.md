@@ -29,7 +29,7 @@ corrected in commit `a0d2612`, unless a row says otherwise.
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
 | outputs against the model | bit for bit | 15 of 15 bench items (top), 13 of 13 (tile) | sign-off `bench` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | tile passes; top 29 of 30 and 18 of 20 | sign-off `mutants` |
+| mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
 | setup slack at SS, top | 0 | -325.7 ps (open) | route check |
