@@ -87,9 +87,12 @@ if {[info exists row_blocks]} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
+      # the pins' own places: a tile's origin lies at its south edge, far
+      # from its north pins
       foreach other [$net getITerms] {
         if {[$other getInst] ne $inst} {
-          set sum [expr {$sum + [lindex [[$other getInst] getLocation] 1]}]
+          set box [$other getBBox]
+          set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
           incr count
         }
       }
