@@ -125,12 +125,17 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
 	@$(call stage_timing,$*,cts)
 
 # global route, detailed route and fill
+ROUTE_SCRIPTS := flow/route.tcl flow/reroute.tcl flow/route_layers.tcl flow/route_finish.tcl
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),route,$(BUILD)/$(l)/cts.odb constraints/$(l).func.sdc \
-    $(FLOW_COMMON) flow/route.tcl flow/$(l)/settings.tcl)))
+    $(FLOW_COMMON) $(ROUTE_SCRIPTS) flow/$(l)/settings.tcl)))
 
+# The second pass of the router, where a level asks for one, runs in a
+# session of its own.
 $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	$(call run,$(@D)/route.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/route.tcl)
 	@grep -E '^route:' $(@D)/route.log
+	$(call run,$(@D)/reroute.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/reroute.tcl)
+	@grep -E '^(reroute|route):' $(@D)/reroute.log
 	@$(call stage_timing,$*,route)
 
 # timing repair on the routed design, with the touched nets routed again

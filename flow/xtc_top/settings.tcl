@@ -65,7 +65,8 @@ set route_with_overflow 1
 set route_iterations 16
 
 # The first pass stopped with 2,853 violations, and a second one on the
-# nets that it left took a copy of that layout to 425 in twelve iterations.
+# nets that it left, in a session of its own, took a copy of that layout to
+# 425 in twelve iterations; the reroute stage runs it.
 set reroute_iterations 24
 
 # The shorts that the route still leaves are extracted as drawn, so that the
