@@ -19,6 +19,26 @@ if {[info exists wire_layers]} {
 unset_case_analysis [get_ports $test_enables]
 buffer_ports -buffer_cell $port_buffer
 
+# Timing repair removes buffers that it finds of no use, port buffers too
+# (six of the top's ports met logic directly after it). Where the level's
+# settings ask, the port buffers are kept from the repairs of every stage.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+        [$iterm getInst] setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "place: $kept port buffers kept from the repairs"
+}
+
 # A hardened block's outputs leave it through its own small port buffers, so
 # each net that a block drives gets a strong buffer right at the pin, as a
 # port of the level does.

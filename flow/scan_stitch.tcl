@@ -36,6 +36,9 @@ proc port_buffer {bterm input output} {
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  if {[info exists ::keep_port_buffers] && $::keep_port_buffers} {
+    $buffer setDoNotTouch 1
+  }
 }
 
 # a net left with its driver alone: the driver goes, back through buffers to a tie
@@ -56,6 +59,8 @@ proc remove_tie_cone {net} {
       return
     }
     set input [[$inst findITerm A] getNet]
+    # a port buffer that the repairs were told to keep
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
     set net $input

@@ -64,10 +64,10 @@ set route_with_overflow 1
 # violations after five iterations), so it gets more than the six that it had.
 set route_iterations 16
 
-# The first pass stopped with 2,853 violations, and a second one on the
-# nets that it left, in a session of its own, took a copy of that layout to
-# 425 in twelve iterations; the reroute stage runs it.
-set reroute_iterations 24
+# No second pass of the router (reroute_iterations): on a copy of an earlier
+# layout, a second pass in a session of its own took 2,853 markers to 425,
+# but on the layout of commit 4f4e93e it took the first pass's 4,006 to
+# 8,443 in one round and stopped, giving up on the same pins over the tiles.
 
 # The shorts that the route still leaves are extracted as drawn, so that the
 # ECO, the timing and the checks run on the layout; the route check and the
@@ -118,6 +118,9 @@ set scan_no_tail {*u_reset_sync.stage1* *u_cfg_reset.stage1* *_to_cfg.stage1* *_
 
 # placement
 set port_buffer BUFx2_ASAP7_75t_L
+# Timing repair at placement took the port buffers of reg_addr[0] to [3] and
+# reg_wdata[3] out, and sign-off wants a buffer at every port.
+set keep_port_buffers 1
 set hardened_blocks {xtc_tile}
 set block_output_buffer BUFx8_ASAP7_75t_L
 set test_enables {scan_en test_mode}
