@@ -77,7 +77,6 @@ Open, each in `signoff/pending` with its figure and cause:
   need the routed top to be clean first.
 
 ## Layout of the repository
-## Layout of the repository
 
 | folder | contents |
 |---|---|
