@@ -177,3 +177,21 @@ layout), and electrical and slack pass. The two rows that no longer cover a fail
 are removed. The V1.S.3 markers are 14 here against one on the probe layout with the
 same rail vias; they are not traced yet and stay pending. The deck ran on 36 of 60
 windows.
+
+Whole run after the stale rows went (commit 4f4e93e)
+----------------------------------------------------
+
+The route stage was split for the top's second router pass; the tile asks for none, and
+its routed database came out byte for byte as before, so this run reads the layout of
+commit abf077b. The whole run, with ``--record`` (the recorded figures did not change):
+
+::
+
+   SIGNOFF OPEN xtc_tile (not signed off): 25 passed; open: drc
+   OPEN  drc          3 of 4 items passed
+         fail rule/V1.S.3: 14 of 'Min. corner-to-corner spacing between two V1 instances'
+   PASS  ir           2 of 2 items passed
+   PASS  slack        30 of 30 items passed
+   figures: setup_slack_ns=0.0077 hold_slack_ns=0.008228 power_mw=18.545
+
+The deck ran on 36 of 60 windows again. V1.S.3 is the only open item, pending.
