@@ -165,3 +165,27 @@ The record of each run is in the file that the last column names.
      - 115,484 markers
      - not read
      - top_routing.rst
+
+   * - top, placement by the nets' pins, one router pass
+     - 38bd300
+     - top
+     - placement
+     - -52.1
+     - -118.0
+     - 10.9
+     -
+     -
+     - not read
+     - top_routing.rst
+
+   * - top, placement by the nets' pins, one router pass
+     - 38bd300
+     - top
+     - final
+     - -586.0
+     - -74,312 (flow report)
+     - -47.5 (FF)
+     - 1 edge
+     - 55,130 markers
+     - not read
+     - top_signoff.rst

@@ -95,3 +95,34 @@ placement varies by over 150 ps of setup between runs of nearly the same netlist
 the paths from the strips into the tiles and the pass-through crossing need their own
 budget, or registers closer to the tile row, and the clock routes' extra latency must be
 balanced after the global route.
+
+Placement by the nets' pins, one router pass (commits 8e20c87 to 38bd300)
+-------------------------------------------------------------------------
+
+The worst placed path of the run before (-152.2 ps at SS) ran from ``tile_enable[5]``
+in the north strip down to an inverter in the south strip and back up to the tile's
+``x_en`` pin on its north edge, 380 um of wire. The step that moves cells off the tile
+row weighed each net by its cells' origins, and a tile's origin is at its south edge.
+Weighed by the pins' own places, the same netlist placed at -28.8 ps (commit 8e20c87).
+
+The second router pass, in a session of its own (commit 4f4e93e), took the first pass's
+4,006 markers to 8,443 in one round and stopped: the router gave up on the same pins
+over the tiles as the first pass. It was taken out again (commit 38bd300), and the port
+buffers are now kept from the repairs. Figures of the layout of commit 38bd300, each
+stage's timing from the flow's reports and the last from the route check:
+
+::
+
+   placement      setup -52.1 ps (SS), hold -19.5 ps (FF, before the tree)
+   clock tree     setup -103.6 ps (SS), hold -5.3 ps (FF); insertion 432.1 ps at SS
+   global route   setup -316.1 ps, hold -67.4 ps; 1 overflowed gcell edge
+   route          4,630 markers, 5,226 after finishing; setup -240.2 ps, hold -28.1 ps (FF)
+   ECO            2,448 cells new or resized, 7,686 nets routed again, 50,500 markers
+   route check    setup -586.0 ps (SS), -208.2 ps (FF); hold -21.7 (SS), -47.5 (FF)
+
+The ECO stage loses over 300 ps: hold repair puts delay cells (HB1 to HB4) at the
+drivers of long nets, and they drive those nets, 490 ps through an HB2 cell on a
+pass-through output's 43 fF and 200 to 300 ps through each of two HB4 cells on an input
+port's path. Its reroute of the touched nets in three iterations leaves 50,500 markers
+in the north strip. Both belong to the ECO stage's next version: hold cells placed at
+the loads, and a longer reroute or fewer touched nets.

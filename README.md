@@ -13,13 +13,14 @@ register port and nine SRAMs around them.
 
 ![routed top level](runs/xtc_top_final.png)
 
-**Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run (commit
-`abf077b`, recorded in `runs/signoff.csv`) passes every check but the V1 corner-spacing
-rule (14 markers, pending) and its stale pending rows, which the next commit removes.
-The top routes to GDS with router markers left and its timing not closed; its whole
-sign-off run is in `runs/top_signoff.rst`. RTL freeze is declared at commit `bf315ec`
-(below). Figures come from the layouts of commit `abf077b`, with the top's SDC as
-corrected in commit `a0d2612`, unless a row says otherwise.
+**Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run is
+OPEN: every check passes but the V1 corner-spacing rule (14 markers, pending), on the
+layout of commit `abf077b`, which the flow of commit `4f4e93e` rebuilt byte for byte
+(`runs/tile_signoff.rst`, recorded in `runs/signoff.csv`). The top routes to GDS with
+router markers left and its timing not closed; its whole sign-off run on the layout of
+commit `38bd300` is in `runs/top_signoff.rst`. RTL freeze is declared at commit
+`bf315ec` (below). Tile figures come from the layout of commit `abf077b`, top figures
+from the layout of commit `38bd300`, unless a row says otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -32,17 +33,20 @@ corrected in commit `a0d2612`, unless a row says otherwise.
 | mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
-| setup slack at SS, top | 0 | -325.7 ps (open) | route check |
-| hold slack, top | 0 | +2.3 ps functional; -15.5 ps (SS), -22.4 ps (FF) in shift (open) | route check |
-| router violations | 0 | tile 0; top 115,484 markers (open) | route check |
-| static IR drop, tile's share | at most 1.5% | 1.26% | sign-off `ir` |
-| SLVT share | at most 28% | 5.6% top (placed) | SLVT check |
+| setup slack at SS, top | 0 | -586.0 ps (open) | route check |
+| hold slack, top | 0 | -21.7 ps (SS), -47.5 ps (FF) functional; -40.7 ps (FF) shift (open) | route check |
+| flat timing, both levels' final netlists | 0 | setup -607.3 ps (SS), -212.1 ps (FF); hold -1.9 ps (FF) (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 121.4 ps at SS, 107.0 at TT, 110.9 at FF (open) | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 69.2 ps (sample inputs, SS) (open) | skew check |
+| router violations | 0 | tile 0; top 55,130 markers (open) | route check |
+| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 10.78% VDD, 12.20% VSS (open) | sign-off `ir` |
+| SLVT share | at most 28% | tile 5.5%, top 5.6% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.4% at the floorplan, 66.9% placed (open) | floorplan check |
+| utilization, top | 62% | 50.4% at the floorplan, 66.2% placed, 73.3% final (open) | floorplan check |
 | aspect of the die | about 1.25:1 | 306.84 x 222.21 um, 1.38:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.16 um | floorplan check |
-| scan chain length | at most 500 flops | 472 (top), all 62 chains shift | scan check |
-| equivalence of the last netlists | proved | both levels, after the ECO stage | `make equiv-tile equiv-top` |
+| scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
+| equivalence of the last netlists | proved | both levels, after the ECO stage | `make equiv-tile equiv-top`, sign-off `equiv` |
 | placed cells | about 340,000 | 255,012 at TAPS = 3, the largest size (commit `7ec4153`) | 8 x 28,312 routed tile + 28,516 top |
 
 ## RTL freeze
@@ -61,20 +65,29 @@ netlists), the mutant bars at both levels, constraints for both modes, the flow 
 synthesis to GDS at both levels with scan, clock trees, routing, an ECO stage and
 extraction, the tile's views for the top, the hand-off target (`make handoff`), the
 tile's supply grid (drop 1.26%), equivalence of the netlists after the ECO stage at both
-levels, the scan shift through all 62 chains, and the four-state reset check.
+levels, the scan shift through every chain of both levels' final netlists, the
+four-state reset check, the top's clock-domain crossings (sign-off `crossings` passes),
+a buffer at every port of the top, and flat timing and the own checks on the final
+layouts (run; their misses are listed below).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top routing: the route stage's second pass rests in the session of the first and
-  leaves 46,009 markers; in a session of its own it cleared a copy of an earlier route
-  to 425. About 1,030 markers are the SRAMs' pins against their abstract's obstruction.
-- Top timing: setup at SS misses by 325.7 ps on the paths from the strips into the tiles
-  and the pass-through crossing, which the routing channels lengthened, and the clock
-  routes run longer than the tree's estimate. Shift-mode hold misses by up to 22.4 ps.
-- The top's crossings are listed in `signoff/xtc_top.toml` after its whole run found them
-  unlisted; the tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed
-  utilization; flat timing on the routed parasitics and the top's power and drop, which
-  need the routed top to be clean first.
+- Top timing: setup at SS misses by 586.0 ps on the route check and by 607.3 ps in flat
+  timing. Placement reaches -52.1 ps since cells over the tile row follow their nets'
+  pins; the loss comes after the tree, where hold repair puts delay cells at the
+  drivers of long nets (input ports to their sample registers, the pass-through
+  outputs), and in the ECO stage. Hold misses by up to 47.5 ps at FF.
+- Top routing: 4,630 router markers after the route stage and 50,500 after the ECO
+  stage's reroute of 7,686 nets, nearly all in the north strip; 253 shorts in the GDS.
+  A second router pass in a session of its own made the count worse and was taken out.
+- Top drop (10.78% VDD, 12.20% VSS), slew and capacitance on the tiles' long result
+  nets and the delay cells, port-register skew (up to 69.2 ps off the mean) and the
+  skew across the tiles and the top (121.4 ps at SS, against 120).
+- The tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed and final
+  utilization.
+
+`make signoff` therefore fails: the top's sign-off and the own skew and flat timing
+checks fail on the final layouts.
 
 ## Layout of the repository
 
