@@ -33,12 +33,13 @@ from the layout of commit `38bd300`, unless a row says otherwise.
 | mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
-| setup slack at SS, top | 0 | -586.0 ps (open) | route check |
+| setup slack at SS, top | 0 | -583.7 ps (open; -586.0 on the route check) | top whole run |
 | hold slack, top | 0 | -21.7 ps (SS), -47.5 ps (FF) functional; -40.7 ps (FF) shift (open) | route check |
 | flat timing, both levels' final netlists | 0 | setup -607.3 ps (SS), -212.1 ps (FF); hold -1.9 ps (FF) (open) | flat timing check |
 | skew across the tiles and the top | at most 120 ps | 121.4 ps at SS, 107.0 at TT, 110.9 at FF (open) | skew check |
 | port registers to their mean | within 32 ps | tile: 6.2 ps; top: 69.2 ps (sample inputs, SS) (open) | skew check |
 | router violations | 0 | tile 0; top 55,130 markers (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 261.3 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 10.78% VDD, 12.20% VSS (open) | sign-off `ir` |
 | SLVT share | at most 28% | tile 5.5%, top 5.6% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
@@ -85,6 +86,9 @@ Open, each in `signoff/pending` with its figure and cause:
   skew across the tiles and the top (121.4 ps at SS, against 120).
 - The tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed and final
   utilization.
+
+The top's whole run ended FAIL, since the rows for its layout checks were written
+while it ran; the lvs check alone, run again afterwards, reads its row as OPEN.
 
 `make signoff` therefore fails: the top's sign-off and the own skew and flat timing
 checks fail on the final layouts.
