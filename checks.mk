@@ -1,7 +1,7 @@
 # Checks of the model, the vectors and the sign-off command's function and early groups
 
 SIGNOFF_JOBS ?= 4
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: cases check-cases model-test function-tile function-top early-tile early-top ci
 

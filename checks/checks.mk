@@ -14,11 +14,6 @@ $(OWN)/%/final.v: $(FLOW_OUT)/%/final.odb checks/write_netlist.tcl
 	@mkdir -p $(@D)
 	$(call run,$(@D)/netlist_final.log,$(call layout_env,$*) STAGE=final NETLIST=$@ $(LAYOUT) checks/write_netlist.tcl)
 
-# A scratch tree on the placed level, for the skew check while the flow has none
-$(OWN)/%/cts.odb: $(FLOW_OUT)/%/placed.odb checks/scratch_cts.tcl
-	@mkdir -p $(@D)
-	$(call run,$(@D)/cts.log,$(call layout_env,$*) CTS_DB=$@ $(LAYOUT) checks/scratch_cts.tcl)
-
 # clock skew and port-group skew after the tree, at every corner
 SKEW_CORNERS := SS TT FF
 SKEW_DB_xtc_tile ?= $(FLOW_OUT)/xtc_tile/cts.odb
@@ -40,10 +35,6 @@ skew_runs = mkdir -p $(3); status=0; for corner in $(SKEW_CORNERS); do \
 check-skew-%:
 	@$(call skew_runs,xtc_$*,SKEW_DB=$(SKEW_DB_xtc_$*) SKEW_SDC=constraints/xtc_$*.func.sdc \
 	  SPEF=$(SKEW_SPEF_xtc_$*) $(skew_blocks_xtc_$*),$(OWN)/skew_xtc_$*)
-
-# The scratch trees stand in for the flow's until it builds its own.
-check-skew-scratch-%: $(OWN)/xtc_%/cts.odb
-	@$(call skew_runs,xtc_$*,SKEW_DB=$< SKEW_SDC=constraints/xtc_$*.func.sdc $(skew_blocks_xtc_$*),$(OWN)/skew_xtc_$*)
 
 check-skew-bad:
 	@! { $(call skew_runs,xtc_tile,SKEW_TOP=skew_bad SKEW_DB=tests/cases/skew_bad/skew_bad.v \

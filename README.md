@@ -130,7 +130,8 @@ should survive a new clone.
   `own-checks-final` runs them on the final layouts.
 - `make cases` writes the vectors again from the model; `make check-cases` checks that
   the committed ones are what the model gives.
-- `make function-top`, `make function-tile` run the sign-off command's function checks;
+- `make function-top`, `make function-tile` run the sign-off command's function checks
+  (lock, design, bench, mutants and coverage);
   `make early-tile`, `make early-top` its early checks on the placed layouts.
 
 The test command, which CI runs, is:
