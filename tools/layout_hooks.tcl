@@ -32,3 +32,14 @@ proc extract_layout {keep_faults} {
     extract_parasitics
   }
 }
+
+# Repair of the routed design: repair on extracted parasitics, route the
+# touched nets, extract again and take back a round that did not pay.
+proc repair_routed {setup_margin hold_margin rounds keep_faults hold_args route_args} {
+  set extract_args {}
+  if {$keep_faults} {
+    set extract_args -allow_connection_faults
+  }
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args $extract_args -hold_args $hold_args -route_args $route_args
+}
