@@ -287,17 +287,7 @@ if {![info exists scan_enables]} {
 }
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enables]
-set hold_args {}
-if {[info exists hold_buffer_percent]} {
-  set hold_args [list -max_buffer_percent $hold_buffer_percent]
-}
-if {[info exists hold_delay_cells]} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
-repair_timing -hold -hold_margin $hold_margin {*}$hold_args
-if {[info exists hold_delay_cells]} {
-  set_dont_use [get_lib_cells $hold_delay_cells]
-}
+repair_hold $hold_margin
 detailed_placement
 set_case_analysis 0 [get_ports $scan_enables]
 

@@ -15,6 +15,41 @@ foreach name $corners {
 }
 puts "eco: routed, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
 
+# Where the level asks for it, the layout tool's own repair of the routed
+# design runs instead of the steps below: it extracts, repairs, routes the
+# touched nets and takes back a round that made timing or the route worse.
+if {[info exists routed_repair_rounds]} {
+  remove_fillers
+  before_repair
+  set_extraction_rules_file $::env(RCX_RULES)
+  unset_case_analysis [get_ports $scan_enables]
+  if {[info exists hold_delay_cells]} {
+    unset_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  set hold_args {}
+  if {[info exists hold_buffer_percent]} {
+    set hold_args [list -max_buffer_percent $hold_buffer_percent]
+  }
+  set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+    -output_drc $build/eco_drc.rpt]
+  if {[info exists eco_route_iterations]} {
+    lappend route_args -droute_end_iter $eco_route_iterations
+  }
+  repair_routed $eco_setup_margin $eco_hold_margin $routed_repair_rounds \
+    [expr {[info exists extract_with_faults] && $extract_with_faults}] $hold_args $route_args
+  if {[info exists hold_delay_cells]} {
+    set_dont_use [get_lib_cells $hold_delay_cells]
+  }
+  set_case_analysis 0 [get_ports $scan_enables]
+
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  write_db $build/final.odb
+  write_def $build/final.def
+  exit
+}
+
 # cells and nets as routed; a net is routed again once its pins or their
 # places differ
 set block [ord::get_db_block]
@@ -49,17 +84,7 @@ global_route -start_incremental
 
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_case_analysis [get_ports $test_enables]
-set hold_args {}
-if {[info exists hold_buffer_percent]} {
-  set hold_args [list -max_buffer_percent $hold_buffer_percent]
-}
-if {[info exists hold_delay_cells]} {
-  unset_dont_use [get_lib_cells $hold_delay_cells]
-}
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_args
-if {[info exists hold_delay_cells]} {
-  set_dont_use [get_lib_cells $hold_delay_cells]
-}
+repair_hold $eco_hold_margin
 # the design rules of what the repairs changed, the test enables' nets among
 # them, where the level asks for it
 if {[info exists repair_enables_last] && $repair_enables_last} {

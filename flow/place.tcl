@@ -46,6 +46,7 @@ if {[info exists block_output_buffer]} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set count 0
+  set block_out_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $hardened_blocks} {
       continue
@@ -60,16 +61,43 @@ if {[info exists block_output_buffer]} {
         [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
       insert_buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -buffer_cell $block_output_buffer -location $location \
         -buffer_name block_out_$count -net_name block_out_$count
+      lappend block_out_pins $iterm
       incr count
     }
   }
   puts "place: $count block outputs buffered at their pins"
+
+  # Repair took out all but 48 of 560 such buffers on the layout before, and
+  # a tile's own small port buffer then drove up to 73 fF across the strip.
+  if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set kept 0
+    foreach inst [$block getInsts] {
+      if {[string match block_out_* [$inst getName]] && [[$inst getMaster] getName] eq $block_output_buffer} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+    puts "place: $kept block output buffers kept from the repairs"
+  }
 }
 
 # Repairs keep each cell's threshold flavour, so SLVT stays where synthesis
 # put it. Swaps to SLVT closed timing too, but took the share to 40%.
 set_opt_config -keep_sizing_vt 1
 global_placement -timing_driven -density $place_density
+
+# Global placement pulls the block output buffers to their far loads, which
+# leaves the blocks' small buffers the wire, so they go back to their pins.
+if {[info exists block_out_pins]} {
+  foreach iterm $block_out_pins {
+    foreach load [[$iterm getNet] getITerms] {
+      if {[string match block_out_* [[$load getInst] getName]]} {
+        set box [$iterm getBBox]
+        [$load getInst] setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
 
 # Global placement leaves some cells over a row of blocks, and legalization
 # then drops each wherever it finds room, often on the far side from its
@@ -134,6 +162,94 @@ if {[info exists row_blocks]} {
   puts "place: $moved cells moved off the row of [join $row_blocks]"
 }
 
+# Port buffers, and the registers of the ports that the level names, stand
+# beside their pins in the nearest row, so that a port's path and its hold
+# padding stay local.
+if {[info exists port_buffer_ports]} {
+  set block [ord::get_db_block]
+  set areas {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend areas [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  proc nearest_row_point {x y width} {
+    global areas
+    set best {}
+    set best_distance 1e18
+    foreach area $areas {
+      lassign $area x1 y1 x2 y2
+      set px [expr {min(max($x, $x1), $x2 - $width)}]
+      set distance [expr {abs($px - $x) + abs($y1 - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $px $y1]
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  proc is_register {inst} {
+    regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+  }
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set moved 0
+    foreach pattern $port_buffer_ports {
+      if {[string match $pattern $port]} {
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $port_register_ports {
+      if {[string match $pattern $port]} {
+        set wanted 1
+      }
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # The port buffer, and the register on its far side. A port that feeds
+    # several registers, such as in_valid with its copies for the tiles,
+    # keeps them where placement put them.
+    set cells {}
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {[[$buffer getMaster] getName] ne $port_buffer} {
+        continue
+      }
+      lappend cells $buffer
+      set registers {}
+      foreach other [$buffer getITerms] {
+        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL" || [$other getNet] eq $net} {
+          continue
+        }
+        foreach far [[$other getNet] getITerms] {
+          if {[$far getInst] ne $buffer && [is_register [$far getInst]]} {
+            lappend registers [$far getInst]
+          }
+        }
+      }
+      if {$wanted && [llength $registers] == 1} {
+        lappend cells {*}$registers
+      }
+    }
+    foreach inst [lsort -unique $cells] {
+      set point [nearest_row_point $x $y [[$inst getMaster] getWidth]]
+      $inst setLocation {*}$point
+      incr placed
+    }
+  }
+  puts "place: $placed port buffers and port registers moved beside their pins"
+}
+
 source flow/scan_stitch.tcl
 
 # design rules, legalized before timing repair so that it sees the cells
@@ -145,6 +261,22 @@ if {[info exists max_wire_length]} {
 estimate_parasitics -placement
 repair_design {*}$repair_args
 detailed_placement
+
+# Timing repair moves cells along late paths, and took the block output
+# buffers to the far loads, so they are locked where they now stand, and
+# so are the port buffers that were moved to their pins.
+set locked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {([info exists block_out_pins] && [string match block_out_* [$inst getName]])
+      || [info exists port_buffer_ports]} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+puts "place: $locked buffers at pins locked"
 
 # timing
 estimate_parasitics -placement

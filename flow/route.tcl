@@ -21,6 +21,27 @@ if {[catch {global_route -congestion_report_file $build/route_congestion.rpt -ve
 estimate_parasitics -global_routing
 puts "route: global routes, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
 
+# Where the level asks for it, setup and hold are repaired on the global
+# routes' parasitics before detailed routing, so that the ECO stage on the
+# routed design has little left to change. Moved and new cells are legalized
+# and their nets routed again globally.
+if {[info exists repair_after_global_route] && $repair_after_global_route} {
+  before_repair
+  repair_timing -setup -setup_margin $setup_margin
+  unset_case_analysis [get_ports $scan_enables]
+  repair_hold $hold_margin
+  set_case_analysis 0 [get_ports $scan_enables]
+  global_route -start_incremental
+  detailed_placement
+  if {[info exists route_with_overflow] && $route_with_overflow} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/route_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+  }
+  estimate_parasitics -global_routing
+  puts "route: repaired on the global routes, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
+}
+
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7; a
 # violation on another kit stops the stage for its diodes to be named.
 set antenna_nets [check_antennas]

@@ -76,14 +76,17 @@ set extract_with_faults 1
 set eco_route_iterations 3
 
 # pins, by edge and stretch as shares of the edge from its west or south end;
-# the first group that a pin matches holds
+# the first group that a pin matches holds. The sample ports stand at the
+# north ends of the west and east edges, next to the rows of the north strip
+# and the space above the east column, where their registers go: 513 pins
+# three tracks apart on M4 and M6 take about 42 um of edge.
 set pin_regions {
   north 0.00 0.15 {scan_en test_mode scan_in[*] scan_out[*]}
   north 0.47 0.53 {clk rst_n}
   north 0.85 1.00 {cfg_clk cfg_rst_n reg_*}
   north 0.00 1.00 {rx_in[*]}
-  west  0.50 1.00 {in_*}
-  east  0.50 1.00 {out_*}
+  west  0.75 1.00 {in_*}
+  east  0.75 1.00 {out_*}
   south 0.85 1.00 {fb_*}
   south 0.00 1.00 {rx_out[*]}
 }
@@ -102,8 +105,11 @@ set tap_distance 25
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-# The straps over the strips leave M5 to the wires down to the tiles' pins.
-set strap_pitch 10.8
+# The M1 rails carry the drop, at 70 ohm/um. At 10.8 um between straps the
+# strips' rails rose and fell by some 40 mV; the tile went from 4.7% to 1.5%
+# when its straps went from 10.8 to 5.4 um. A strap pair takes about six of
+# the 112 M5 tracks in that pitch from the wires down to the tiles' pins.
+set strap_pitch 5.4
 set mesh_width 1.6
 set mesh_pitch 21.6
 set strip_mesh_width 1.2
@@ -132,6 +138,14 @@ set place_density 0.85
 
 # cells kept off the tile row before legalization
 set row_blocks {xtc_tile}
+
+# Port buffers and registers stay where timed placement puts them. Moved to
+# the row nearest their pins, the sample inputs' 1,026 buffers and registers
+# packed into the north strip's west end (the west pins stand beside the
+# tile row, 40 to 55 um from the nearest row), and the cells legalized
+# around them took the paths there to -497 ps after the tree; the result
+# registers beside the east pins left the whole 280 um from tile 0 to the
+# path into them (-183 ps placed).
 
 # Samples, results and taps are routed on M4 to M7, so their wires are
 # estimated on M4 and M5. Long nets get a buffer at least every 190 um, about
@@ -175,9 +189,26 @@ set hold_margin 2
 set hold_buffer_percent 60
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-# ECO on the routed design
+# The repair puts its delay cells between driver and loads, and on the
+# layout before an HB2 drove 43 fF of a pass-through output (490 ps). Those
+# that stand over 10 um from their loads move to them, so the nets' own
+# drivers keep the long wires; moving all 4,864 of one run packed them
+# round the loads. Hold repair keeps setup slack in hand for the wires to
+# come.
+set hold_cells_at_loads 1
+set hold_move_distance 10
+set hold_setup_margin 20
+
+# Setup and hold are repaired once more on the global routes, before the
+# detailed route, so that the routed design needs few changes: the ECO stage
+# touched 7,686 nets on the layout before and lost 300 ps of setup.
+set repair_after_global_route 1
+
+# ECO on the routed design, by the layout tool's own repair, which takes back
+# a round that made timing worse
 set eco_setup_margin 0
 set eco_hold_margin 2
+set routed_repair_rounds 3
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
