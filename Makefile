@@ -191,6 +191,8 @@ $(foreach l,$(LEVELS),$(eval $(call views_level,$(l))))
 
 # Hand-off to chip integration: for each level the layout, the abstract, the
 # timing models, the netlist, the parasitics and the constraints by mode.
+# The platform has one set of extraction rules for every corner, so the one
+# SPEF is handed off under each corner's name.
 HANDOFF := $(BUILD)/handoff
 handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,ss tt ff,$(BUILD)/$(1)/$(1)_$(c).lib) \
                 $(BUILD)/$(1)/$(1).v $(BUILD)/$(1)/final.spef $(foreach m,func shift,constraints/$(1).$(m).sdc)
@@ -198,7 +200,7 @@ handoff_files = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/$(1).lef $(foreach c,ss tt
 handoff: $(foreach l,$(LEVELS),$(call handoff_files,$(l)))
 	@for level in $(LEVELS); do mkdir -p $(HANDOFF)/$$level; done
 	@$(foreach l,$(LEVELS),cp $(BUILD)/$(l)/final.gds $(HANDOFF)/$(l)/$(l).gds; \
-	  cp $(BUILD)/$(l)/final.spef $(HANDOFF)/$(l)/$(l).spef; \
+	  $(foreach c,ss tt ff,cp $(BUILD)/$(l)/final.spef $(HANDOFF)/$(l)/$(l)_$(c).spef;) \
 	  cp $(filter-out %final.gds %final.spef,$(call handoff_files,$(l))) $(HANDOFF)/$(l)/;)
 	@ls -l $(HANDOFF)/*
 
