@@ -3,40 +3,63 @@ Integration notes
 
 These notes are for the team that places two instances of ``xtc_top`` on the chip, one
 for each polarization. What the ports do is in the interface specification. Here we
-cover what the block needs from its surroundings.
-
-Instances and views
--------------------
+cover what the block needs from its surroundings and what its views hold.
 
 The block is hardened as one macro, ``xtc_top``, which contains eight instances of the
-hardened tile ``xtc_tile`` and nine SRAM macros. The hand-off holds the block's GDS, LEF,
-Liberty at SS and FF, the netlist, the SPEF of each corner and the SDC of each mode. The
-views are written from the routed database by the flow (``make``), and the README says
-which are built at the commit it describes.
+hardened tile ``xtc_tile`` in a row and nine SRAM macros. Both instances on the chip are
+identical. Nothing in the block is programmed per polarization except through the
+register port.
 
-Both instances are identical. Nothing in the block is programmed per polarization
-except through the register port.
+Every figure below is read from the layouts, the views or the constraints. Top figures
+come from the layout of commit ``38bd300``, tile figures from the layout of commit
+``abf077b``. That layout of the top is not signed off (timing, routing and drop are
+open, as the README lists), so its figures describe the block as it stands, not as it
+will be handed off.
 
-Pins
-----
+Outline and pins
+----------------
 
-============== =================================== =======================================
-interface      edge                                 notes
-============== =================================== =======================================
-in_*           west, north part                     from the DAC gearbox
-out_*          east, north part                     to the DAC
-fb_*           south, east end                      from the monitor receiver
-rx_in          north, spread over the tile row      from the ADC, bit ``i`` above ``rx_out[i]``
-rx_out         south, spread over the tile row      to the receive DSP
-reg_*, cfg_clk north, east end                      from the configuration bus
-clk            north, centre
-scan_*         north, west end                      62 chains
-============== =================================== =======================================
+The block is 306.842 um wide and 222.210 um high (68,183 um2), with its origin at the
+lower left corner and every shape of its GDS inside that outline. Signal pins stand on
+M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges.
+Signals route inside the block on M1 to M7, so the chip may route over it on M8 and M9
+only, between the block's straps. Positions below run from the west end of a horizontal
+edge and from the south end of a vertical edge.
 
-Signal pins are on M4 to M7 (M4 and M6 on the east and west edges, M5 and M7 on the
-north and south edges). The supply pins are the M9 straps. Signals route inside
-the block on M1 to M7, so the chip may route over it on M8 and M9 only between the
-block's straps.
+============================= ===== ======================== =================== ====================
+pins                          edge  position (um)            layers              to or from
+============================= ===== ======================== =================== ====================
+``in_data``, ``in_valid``     west  179.15 to 221.34         M4 (293), M6 (220)  DAC gearbox
+``out_data``                  east  179.29 to 221.34         M4 (293), M6 (219)  DAC
+``out_valid``                 east  111.18                   M4                  DAC
+``fb_data``, ``fb_valid``     south 276.06 to 297.08         M5 (147), M7 (110)  monitor receiver
+``rx_in``                     north 46.09 to 254.03          M5 (447), M7 (65)   ADC
+``rx_out``                    south 46.09 to 254.03          M5 (447), M7 (65)   receive DSP
+``reg_*``, ``cfg_clk``,       north 269.87 to 283.69         M5 (46), M7 (33)    configuration bus
+``cfg_rst_n``
+``clk``                       north 148.43                   M7
+``rst_n``                     north 162.59                   M5
+``scan_*``, ``test_mode``     north 0.73 to 45.95            M5 (73), M7 (53)    tester
+============================= ===== ======================== =================== ====================
+
+Bit ``i`` of ``rx_in`` stands directly above bit ``i`` of ``rx_out``, so the receive
+path crosses the block straight from north to south. Every signal pin has a label of its
+own name on one of its shapes in the GDS.
+
+Power
+-----
+
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps of its grid, 14
+for each rail, 1.6 um wide and running from y = 0.531 um to y = 221.679 um. The two
+rails alternate every 10.8 um, VSS first at x = 5.14 um and VDD first at x = 15.94 um,
+so each rail repeats every 21.6 um. The chip's grid must connect to every strap of both
+rails.
+
+The specification allows 3% static drop on each rail. The block takes 1.5% of it inside
+its pins, and the chip's grid up to the M9 straps takes the other 1.5%. The layout of
+commit ``38bd300`` does not keep its share yet: it drops 10.78% on VDD and 12.20% on VSS
+at TT with 261.3 mW, fed at its M9 straps. The SRAMs are counted at 3 mW each for the
+capture macros and 1 mW for the tap bank in that analysis.
 
 Clocks and timing
 -----------------
@@ -46,21 +69,62 @@ gearbox's and the monitor receiver's clocks, because their interfaces are timed 
 synchronous. ``cfg_clk`` (4 ns) is asynchronous to ``clk``. In scan shift both run at
 5 ns.
 
-The external delays that the block is built for are, against the mean clock arrival
-at the block's port registers:
+The block's own clock tree gives these insertion delays from an edge at the clock pin.
+The range is the earliest and latest register as the Liberty view gives them (a rising
+edge with no slew). The mean is the mean arrival at the port registers, which the port
+budgets count from, measured on the final layout with a ``BUFx2`` driving the clock pin,
+which adds about 25 ps.
 
-============== ============= ==============
-interface      input delay   output delay
-============== ============= ==============
-in_*           256 ps
-out_*                        288 ps
-fb_*           352 ps
-rx_in, rx_out  320 ps        320 ps
-reg_*          2 ns          2 ns
-============== ============= ==============
+======== ====== ================ =============
+clock    corner range (ps)       mean (ps)
+======== ====== ================ =============
+clk      SS     394 to 526       450
+clk      TT     307 to 421       348
+clk      FF     251 to 360       289
+cfg_clk  SS     56 to 64         90
+cfg_clk  TT     43 to 50         66
+cfg_clk  FF     36 to 42         52
+======== ====== ================ =============
 
-The chip's clock tree should reach the block's ``clk`` pin so that these hold with the
-block's own insertion delay, which the Liberty view carries.
+The chip's tree must therefore reach the ``clk`` pin earlier than the flops of the DAC
+gearbox, the DAC, the monitor receiver and the receive DSP by the block's mean insertion
+delay, at every corner. Note that this delay moves by 161 ps from SS to FF, so a chip
+tree balanced at one corner only will not hold the others. The budgets below carry 19 ps
+of setup and 8 ps of hold uncertainty for the clock at both ends. Any skew the chip
+leaves between its flops and the block's mean beyond that comes straight off the
+slack of the interface. Inside the block, the port registers should sit within 32 ps of
+their mean. The layout of commit ``38bd300`` misses that (69.2 ps on the sample inputs at
+SS), so the true window at those ports is narrower than the budgets suggest.
+
+The external delays that the block is built for, against the mean arrival at its port
+registers, are these in functional mode. Minimum delays are 0 unless the table says
+otherwise.
+
+============================================ ======== ======= =======
+ports                                        clock    input   output
+============================================ ======== ======= =======
+``in_valid``, ``in_data``                    clk      256 ps
+``out_valid``, ``out_data``                  clk              288 ps
+``fb_valid``, ``fb_data``                    clk      352 ps
+``rx_in``, ``rx_out``                        clk      320 ps  320 ps
+``reg_req``, ``reg_we``, ``reg_addr``,       cfg_clk  2 ns    2 ns
+``reg_wdata``, ``reg_ack``, ``reg_rdata``
+``scan_en``, ``test_mode``                   clk      100 ps
+``scan_in``, ``scan_out`` (not 48)           clk      100 ps  100 ps
+``scan_in[48]``, ``scan_out[48]``            cfg_clk  100 ps  100 ps
+============================================ ======== ======= =======
+
+In scan shift both clocks run at 5 ns, and every port is budgeted at 2 ns of the cycle
+(``reg_*`` and ``cfg_rst_n`` against ``cfg_clk``, all others against ``clk``). ``scan_en`` and ``test_mode`` are held at 0 in functional mode
+and at 1 in shift, and the constraints time each mode under that case analysis.
+
+The resets and the crossings between the two clocks carry the only timing exceptions.
+``rst_n`` and ``cfg_rst_n`` are bounded at one cycle (640 ps, or 5 ns in shift) with no
+hold check, because each enters through a two-flop synchronizer. Every path between
+``clk`` and ``cfg_clk`` keeps the same bound without a hold check. No exception touches
+the live tap bus into the tiles, ``tap_load``, the valid (``in_valid``, its registered
+copies and each tile's ``x_en``) or the swap logic, in either mode. Each of these is a
+plain one-cycle path, and ``make check-exceptions`` proves it on the final netlists.
 
 Resets
 ------
@@ -71,17 +135,110 @@ clocks running. After power-up both must be asserted. A configuration reset duri
 register transfer may cancel it, as the interface specification says, so software
 should read back after such a reset.
 
-Power
------
-
-The block has one supply. Its static IR drop is budgeted at 1.5% inside the block, and
-the chip's grid to the M9 straps takes the other 1.5% of the 3% per rail. The SRAMs are
-counted at 3 mW each for the capture macros and 1 mW for the tap bank in that analysis.
-
 Test
 ----
 
-Full scan with 62 chains of at most 500 flops (48 in the tiles, 13 on ``clk`` and one on
-``cfg_clk`` at the top). ``scan_en`` shifts every chain and opens every clock gate.
-``test_mode`` disables the SRAMs, which are not scanned. In functional mode both are
-held at 0.
+Full scan has 62 chains, each with its own ``scan_in`` and ``scan_out`` bit. Chains
+0 to 47 are the tiles' (chain ``i`` of tile ``P`` is bit ``6P + i``, tile 0 at the
+west), and chains 48 to 61 are the top's own. ``scan_en`` shifts every chain and opens
+every clock gate. ``test_mode`` disables the SRAMs, which are not scanned. In functional
+mode both are held at 0.
+
+========== ========= ============ =================
+chains     clock     flops each   ports
+========== ========= ============ =================
+0 to 47    clk       454 or 455   ``scan_*[47:0]``
+48         cfg_clk   87           ``scan_*[48]``
+49 to 61   clk       471 or 472   ``scan_*[61:49]``
+========== ========= ============ =================
+
+Note that the top's chain on ``cfg_clk`` is its first (48), not its last as the
+interface specification says.
+
+Views
+-----
+
+``make handoff`` gathers these views of both ``xtc_top`` and ``xtc_tile`` in
+``build/handoff/``. Each is written from the final layout of its level.
+
+============================ ============================================================
+view                         what it holds
+============================ ============================================================
+``LEVEL.gds``                the layout, with the cells', tiles' and SRAMs' layouts merged
+``LEVEL.lef``                the abstract: outline, pins, supply pins on the top supply
+                             layer (M9 at the top, M5 at the tile) and obstructions
+``LEVEL_ss.lib``             timing at SS, 0.63 V and 100 C
+``LEVEL_tt.lib``             timing at TT, 0.70 V and 25 C
+``LEVEL_ff.lib``             timing at FF, 0.77 V and 0 C
+``LEVEL.v``                  the final netlist, without taps and fill
+``LEVEL_ss.spef``,           parasitics of the final layout
+``LEVEL_tt.spef``,
+``LEVEL_ff.spef``
+``LEVEL.func.sdc``,          the constraints of functional mode and of scan shift
+``LEVEL.shift.sdc``
+============================ ============================================================
+
+Each Liberty file is written in a timing session of its corner alone, from the
+functional constraints without their driving cells. The platform has one set of
+extraction rules for every corner, so the three SPEF files are the same extraction under
+each corner's name. No corner has RC of its own.
+
+The SRAMs have a typical view only. The flow uses it at every corner with a 10% derate
+either way, so every figure at SS and FF that depends on an SRAM's timing (paths into and
+out of the capture macros and the tap bank) is an estimate, and so are the SRAMs' power
+and their share of the drop.
+
+Checks of the views
+-------------------
+
+``make check-views`` compares the views with the final layouts. The abstract and the GDS
+must load together in the layout tool and agree on the outline, on every pin's name,
+layer and shapes, and on the supply straps. Each Liberty file is read by the timer, and
+the slack at every port with a zero delay on its clock must agree within 10 ps with the
+final layout of the same corner, timed with its SPEF in a session of that corner alone.
+Each corner is compared with ideal inputs, as the views are written, and with the
+``BUFx2`` driver that the constraints assume. The results on the layouts of commits
+``38bd300`` and ``abf077b``:
+
+================================== ================= ==================================
+comparison                         top               tile
+================================== ================= ==================================
+LEF against GDS                    pass              fails on the extent (below)
+Liberty, ideal inputs              pass, within      pass, within 3.0 ps
+                                   1.1 ps
+Liberty with a ``BUFx2`` driver,   fails, up to      fails, up to 13.9 ps setup and
+inputs at SS                       41.5 ps setup and 12.3 ps hold
+                                   32.4 ps hold
+Liberty with a ``BUFx2`` driver,   fails, up to 28.8 fails at TT on setup (11.7 ps),
+inputs at TT and FF                and 23.0 ps       passes at FF
+                                   setup, 26.6 and
+                                   18.8 ps hold
+clock to output, every case        within 1.1 ps     within 0.8 ps
+================================== ================= ==================================
+
+With ideal inputs the views match the layouts to about a picosecond. A driver is where
+they part. The view lumps each input's whole net into the pin capacitance (32 fF on
+``fb_valid``, for example), where the layout's long input nets to the sample registers
+shield much of it behind their resistance. A driver therefore looks slower through the
+view than it is. The inputs whose nets cross the block (``in_data``, ``fb_data``,
+``rx_in``, the scan inputs and some register inputs) read up to 41.5 ps too little setup
+slack at SS and up to 32.4 ps too much hold slack. The setup error is pessimistic and
+safe. The hold error is not, so the chip must time hold at these inputs flat, from the
+netlist and the SPEF, or keep a margin of 35 ps over the view at them.
+
+The tile's GDS reaches 23 nm beyond its outline at the north and south edges (the M1
+rails, the edge rows' fill and the VSS straps on M5), and its abstract has the same
+straps. The top keeps the tiles' neighbours further away than that, but a tile placed
+elsewhere must keep 23 nm clear of its north and south edges.
+
+The tile
+--------
+
+The tile's views are in the hand-off because the top is built from them. The tile is
+29.700 um wide and 195.480 um high. Its pins are on M3 and M5: ``clk``, ``scan_en``,
+``scan_in``, ``scan_out``, ``x_en``, ``x_data`` and ``y_data`` on the north edge and
+``tap_data`` and ``tap_load`` on the south edge. Its supply pins are M5 straps 0.12 um
+wide over the whole height, 5 for VDD and 6 for VSS, 5.4 um apart for each rail, with the
+M1 rails' ends at the east and west edges. Its clock insertion delay at the ``clk`` pin
+is 235 to 256 ps at SS, 174 to 193 ps at TT and 139 to 157 ps at FF, with means of
+257, 191 and 152 ps at the port registers.
