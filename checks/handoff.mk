@@ -15,7 +15,6 @@ VIEW_MARGIN_PS ?= 10
 TIMER ?= sta -no_splash -exit
 LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 .PHONY: check-views check-views-bad check-views-layout-bad check-views-timing-bad \
         check-exceptions check-exceptions-bad
