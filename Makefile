@@ -274,6 +274,7 @@ pictures: $(BUILD)/xtc_tile/placed.odb $(BUILD)/xtc_top/placed.odb
 
 -include checks.mk
 include checks/checks.mk
+include checks/handoff.mk
 include equiv.mk
 
 # Sign-off: both levels from their sources to GDS and the hand-off views, the
