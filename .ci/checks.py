@@ -22,6 +22,7 @@ FUNCTION = [
     ("slvt_check_fails", "make check-slvt-bad"),
     ("skew_check_fails", "make check-skew-bad"),
     ("flat_check_fails", "make check-flat-bad"),
+    ("views_check_fails", "make check-views-bad"),
 ]
 
 # layout lane: both levels through detailed routing and the ECO stage to their
