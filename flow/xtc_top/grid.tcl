@@ -1,47 +1,80 @@
-# Top supply: M8 and M9 straps over the die, dropped onto the tiles' M5
-# straps and onto M5 straps over the top's rows and the SRAMs
+# Top supply: M1 rails, M5 straps over the top's rows and the SRAMs, M8
+# straps over the strips and across the tiles, M9 straps over the die
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# the strips beside the tile row, from the tiles' outlines
+# strips and tile row, in um from the core's south edge
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set tile_low 1e12
 set tile_high 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "xtc_tile"} {
+  set master [$inst getMaster]
+  if {[$master getName] eq "xtc_tile"} {
     set tile_low [expr {min($tile_low, [[$inst getBBox] yMin])}]
     set tile_high [expr {max($tile_high, [[$inst getBBox] yMax])}]
   }
+  if {[string match fakeram* [$master getName]]} {
+    set sram_width [expr {double([$master getWidth]) / $dbu}]
+  }
 }
-set core_low [expr {double([$core yMin]) / $dbu}]
-set south_middle [expr {(double([$core yMin]) + $tile_low) / 2 / $dbu - $core_low}]
-set north_middle [expr {(double([$core yMax]) + $tile_high) / 2 / $dbu - $core_low}]
-set row_low [expr {double($tile_low) / $dbu - $core_low}]
-set row_height [expr {double($tile_high - $tile_low) / $dbu}]
+set core_low [$core yMin]
+set tile_low [expr {double($tile_low - $core_low) / $dbu}]
+set tile_high [expr {double($tile_high - $core_low) / $dbu}]
+set tile_middle [expr {($tile_low + $tile_high) / 2}]
+set south_middle [expr {($tile_low - $tile_halo_south) / 2}]
+set core_height [expr {double([$core yMax] - $core_low) / $dbu}]
+set north_middle [expr {($tile_high + $tile_halo_north + $core_height) / 2}]
+set site_width 0.054
 
 # core grid, with the supply pins on M9
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer $rail_layer -width 0.018 -followpins
 add_pdn_stripe -grid top -layer $strap_layer -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 4}]
+  -offset [expr {round($strap_pitch / 4 / $site_width) * $site_width}]
 
-# The strips are too low for the mesh's pitch, so each gets a pair of M8
-# straps of its own along its middle.
+# A pair of M8 straps over the rows of each strip, ground to the south.
+# pdngen refuses a pair whose offset and widths together pass the core's
+# edge, although the offset places the first strap's centre, so the north
+# pair may sit lower by up to half a strap.
+set strip_pair [expr {2 * $strip_mesh_width + $strip_mesh_spacing}]
 foreach middle [list $south_middle $north_middle] {
+  set first [expr {min($middle - ($strip_mesh_width + $strip_mesh_spacing) / 2, $core_height - $strip_pair)}]
   add_pdn_stripe -grid top -layer M8 -width $strip_mesh_width -spacing $strip_mesh_spacing \
-    -pitch $row_height -offset [expr {$middle - $strip_mesh_width - $strip_mesh_spacing / 2}] -number_of_straps 1
+    -pitch [expr {2 * $strip_pair}] -number_of_straps 1 -offset $first
 }
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -pitch $mesh_pitch \
-  -offset [expr {$row_low + $mesh_pitch / 4}] -number_of_straps [expr {int($row_height / $mesh_pitch)}]
-add_pdn_stripe -grid top -layer M9 -width $mesh_width -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+
+# The drop analysis draws each tile's current at the ends and the middle of
+# its M5 straps, so M8 crosses the tiles there: VDD over the south edge, VSS
+# over the north edge and a pair across the middle, which also sets the mesh.
+foreach {net centre} [list VDD [expr {$tile_low + $tile_edge_width / 2}] \
+    VSS [expr {$tile_high - $tile_edge_width / 2}]] {
+  add_pdn_stripe -grid top -layer M8 -width $tile_edge_width -nets $net -number_of_straps 1 \
+    -pitch [expr {4 * $tile_edge_width}] -offset $centre
+}
+
+# The channels along the tiles carry the other net, for the rows beside the
+# SRAM columns. pdngen keeps only one of several single straps with equal
+# settings, so these differ in their (unused) pitch.
+foreach {net centre} [list VSS [expr {$tile_low - $tile_halo_south / 2}] \
+    VDD [expr {$tile_high + $tile_halo_north / 2}]] {
+  add_pdn_stripe -grid top -layer M8 -width $channel_strap_width -nets $net -number_of_straps 1 \
+    -pitch [expr {5 * $channel_strap_width}] -offset $centre
+}
+set mesh_steps [expr {int(($tile_middle - $tile_low - $tile_edge_width - $tile_mesh_width
+  - 1.5 * $tile_mesh_spacing) / $mesh_pitch)}]
+add_pdn_stripe -grid top -layer M8 -width $tile_mesh_width -spacing $tile_mesh_spacing \
+  -pitch $mesh_pitch -number_of_straps [expr {2 * $mesh_steps + 1}] \
+  -offset [expr {$tile_middle - ($tile_mesh_width + $tile_mesh_spacing) / 2 - $mesh_steps * $mesh_pitch}]
+add_pdn_stripe -grid top -layer M9 -width $top_strap_width -pitch $top_strap_pitch \
+  -offset [expr {$top_strap_pitch / 4}]
 
 add_pdn_connect -grid top -layers [list $rail_layer $strap_layer]
-add_pdn_connect -grid top -layers [list $strap_layer M8]
+add_pdn_connect -grid top -layers [list $strap_layer M8] -cut_pitch $stack_cut_pitch
 # M8 and M9 vias at the default cut pitch break the deck's spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -49,13 +82,17 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # straps out of the routing channels along the tiles' pins
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells {xtc_tile} \
   -halo [list $macro_halo $tile_halo_south $macro_halo $tile_halo_north]
-add_pdn_connect -grid tiles -layers [list $strap_layer M8]
+add_pdn_connect -grid tiles -layers [list $strap_layer M8] -cut_pitch $stack_cut_pitch
 
-# SRAMs: M5 straps across their M4 rails
+# SRAMs: M5 straps across their M4 rails, with a pair on the middle, where
+# the drop analysis draws each SRAM's current from its rails. Both SRAM
+# views are 16.72 um wide, so one offset serves both.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram.*} -halo $macro_halo
-add_pdn_stripe -grid srams -layer $strap_layer -width $strap_width -pitch $strap_pitch \
-  -offset [expr {$strap_pitch / 4}]
+set sram_middle [expr {$sram_width / 2}]
+add_pdn_stripe -grid srams -layer $strap_layer -width $strap_width -spacing $sram_strap_spacing \
+  -pitch $sram_strap_pitch \
+  -offset [expr {fmod($sram_middle - ($strap_width + $sram_strap_spacing) / 2, $sram_strap_pitch)}]
 add_pdn_connect -grid srams -layers [list M4 $strap_layer]
-add_pdn_connect -grid srams -layers [list $strap_layer M8]
+add_pdn_connect -grid srams -layers [list $strap_layer M8] -cut_pitch $stack_cut_pitch
 
 pdngen

@@ -99,15 +99,30 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # grid
+# The north strip draws 17 W/mm2, and over 30 in its lowest rows, where the
+# M1 rails (70 ohm/um) took 64 of the 75 mV of drop with straps 10.8 um
+# apart. At 1.944 um (36 sites) they take 5 mV, and the straps hold 8 of the
+# 40 M5 tracks in each pitch.
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-# The straps over the strips leave M5 to the wires down to the tiles' pins.
-set strap_pitch 10.8
-set mesh_width 1.6
-set mesh_pitch 21.6
-set strip_mesh_width 1.2
+set strap_pitch 1.944
+set sram_strap_pitch 5.4
+set sram_strap_spacing 0.12
+# M8 carries no signals. Long M8 straps need 1 um between them, and a 2 um
+# strap in a channel was dropped at 1.2 um from its neighbours, so the channel
+# straps are narrower.
+set strip_mesh_width 1.6
 set strip_mesh_spacing 1.0
+set tile_mesh_width 2.0
+set tile_mesh_spacing 1.0
+set tile_edge_width 2.0
+set channel_strap_width 1.0
+set mesh_pitch 10.8
+set top_strap_width 1.6
+set top_strap_pitch 10.8
+# Stacked cuts from M5 to M8 at 78 nm, for the deck's V6 and V7 spacing.
+set stack_cut_pitch 0.078
 
 # scan: one chain on cfg_clk and the rest of the top's own ports on clk
 set scan_chains {cfg_clk 1 clk *}
