@@ -102,18 +102,30 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # grid
+# The north strip draws 17 W/mm2, and over 30 in its lowest rows, where the
+# M1 rails (70 ohm/um) took 64 of the 75 mV of drop with straps 10.8 um
+# apart. At 1.944 um (36 sites) they take 5 mV, and the straps hold 8 of the
+# 40 M5 tracks in each pitch.
 set rail_layer M1
 set strap_layer M5
 set strap_width 0.12
-# The M1 rails carry the drop, at 70 ohm/um. At 10.8 um between straps the
-# strips' rails rose and fell by some 40 mV; the tile went from 4.7% to 1.5%
-# when its straps went from 10.8 to 5.4 um. A strap pair takes about six of
-# the 112 M5 tracks in that pitch from the wires down to the tiles' pins.
-set strap_pitch 5.4
-set mesh_width 1.6
-set mesh_pitch 21.6
-set strip_mesh_width 1.2
+set strap_pitch 1.944
+set sram_strap_pitch 5.4
+set sram_strap_spacing 0.12
+# M8 carries no signals. Long M8 straps need 1 um between them, and a 2 um
+# strap in a channel was dropped at 1.2 um from its neighbours, so the channel
+# straps are narrower.
+set strip_mesh_width 1.6
 set strip_mesh_spacing 1.0
+set tile_mesh_width 2.0
+set tile_mesh_spacing 1.0
+set tile_edge_width 2.0
+set channel_strap_width 1.0
+set mesh_pitch 10.8
+set top_strap_width 1.6
+set top_strap_pitch 10.8
+# Stacked cuts from M5 to M8 at 78 nm, for the deck's V6 and V7 spacing.
+set stack_cut_pitch 0.078
 
 # scan: one chain on cfg_clk and the rest of the top's own ports on clk
 set scan_chains {cfg_clk 1 clk *}
@@ -199,10 +211,11 @@ set hold_cells_at_loads 1
 set hold_move_distance 10
 set hold_setup_margin 20
 
-# Setup and hold are repaired once more on the global routes, before the
-# detailed route, so that the routed design needs few changes: the ECO stage
-# touched 7,686 nets on the layout before and lost 300 ps of setup.
-set repair_after_global_route 1
+# No repair on the global routes (repair_after_global_route): on the layout
+# of commit c387b65 it took setup from -268.8 to -422.0 ps and hold repair
+# there from -71 to -121 ps, and its cells took the global route from 4,929
+# tracks over 115% to 54,376 with 47 edges short, after which the detailed
+# route left 51,992 markers (5,226 on the layout before).
 
 # ECO on the routed design, by the layout tool's own repair, which takes back
 # a round that made timing worse
