@@ -197,6 +197,21 @@ M5 with their supply straps on M5, so M6 and M7 over them belong to the top. The
 grid is M8 and M9 straps dropped onto the tiles' M5 straps and onto M5 straps over the
 top's own rows, and its supply pins are the M9 straps.
 
+The grid is sized from the power density of the top's rows. The north strip draws
+17 W/mm2 (35 in its lowest rows), four to six times the tiles' 3.2 W/mm2, and there
+the 0.018 um M1 rails (70 ohm/um) carried 64 of the 75 mV of drop while the M5 straps
+stood 10.8 um apart. The drop along a rail grows with the square of the strap pitch,
+so the straps over the top's rows stand 1.944 um apart (36 sites), which leaves
+about 5 mV in the rails. A strap pair then holds 8 of the 40 M5 tracks in each pitch,
+and over each tile's width 495 of 619 M5 tracks stay free for the drops to its 256
+north pins. Each strip gets a 1.6 um M8 pair over its rows, the tile row M8 pairs
+every 10.8 um with 2 um straps along the tiles' edges, M9 straps every 10.8 um, and
+the SRAMs M5 pairs every 5.4 um. With this grid on the routed layout of commit
+38bd300, the sign-off's drop analysis read 1.28% on VDD and 1.22% on VSS against the
+top's share of 1.5% (the tile's own drop, 1.26%, is its half of the 3%). The run
+record Top supply grid and its static drop gives the split of the drop by layer and
+the pitches tried.
+
 Utilization at the top is the top's standard-cell area over its placeable area, which
 is the core less the tiles, the SRAMs, their halos and the channels. At the tile it is
 the tile's standard-cell area over its core. Both are measured by the project's own
