@@ -138,13 +138,18 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	@grep -E '^(reroute|route):' $(@D)/reroute.log
 	@$(call stage_timing,$*,route)
 
-# timing repair on the routed design, with the touched nets routed again
+# timing repair on the routed design, with the touched nets routed again,
+# then the tile's rail vias in a session of their own
+xtc_tile_AFTER_ECO := flow/rail_vias.tcl
+xtc_top_AFTER_ECO :=
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),eco,$(BUILD)/$(l)/route.odb constraints/$(l).func.sdc \
-    $(FLOW_COMMON) flow/eco.tcl flow/$(l)/settings.tcl)))
+    $(FLOW_COMMON) flow/eco.tcl $($(l)_AFTER_ECO) flow/$(l)/settings.tcl)))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.stamp
 	$(call run,$(@D)/eco.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco.tcl)
 	@grep -E '^eco:' $(@D)/eco.log
+	$(foreach script,$($*_AFTER_ECO),$(call run,$(@D)/$(basename $(notdir $(script))).log,$(call layout_env,$*) \
+	  $(LAYOUT) $(script)); grep -E '^rail vias:' $(@D)/$(basename $(notdir $(script))).log;)
 
 # the ECO stage writes the final DEF beside its database
 $(BUILD)/%/final.def: $(BUILD)/%/final.odb ;
