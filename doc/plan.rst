@@ -257,6 +257,13 @@ tile drops 1.52% of 0.7 V on VDD and 1.01% on VSS against its share of 1.5% (at 
 it was 4.69% and 2.35%). The interleaved straps leave VDD 4.05 um from both edges, fed
 from one side, and the worst VDD cells sit there.
 
+Each rail meets each strap through a V1 via of two cuts at a 36 nm pitch. Its M2 runs
+9 nm past the outer cuts, so that a router cut on the first M2 track beside it needs 27
+nm corner to corner instead of 30 nm. Such cuts stand 27 nm from the rail, and on pins
+off the site grid (the SN pin of FAx1) only 9 nm to the side of an outer cut. The end
+caps are set on the routed design, after the ECO stage, because set in the grid they
+changed the placement.
+
 Timing budgets
 --------------
 

@@ -141,6 +141,17 @@ The record of each run is in the file that the last column names.
      - 14 (V1.S.3)
      - 4,109
      - tile_signoff.rst
+   * - tile, M2 end caps on the rail vias
+     - 32bf16e
+     - tile
+     - sign-off (drc), route check
+     - +6.5
+     - 0
+     - 11.6
+     - 0
+     - 0 (three draws of windows)
+     - not read
+     - tile_v1_spacing.rst
 
    * - top, channels 5.4 and 2.16 um, delay cells for hold
      - 3a3d26c

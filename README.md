@@ -14,9 +14,12 @@ register port and nine SRAMs around them.
 ![routed top level](runs/xtc_top_final.png)
 
 **Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run is
-OPEN: every check passes but the V1 corner-spacing rule (14 markers, pending), on the
-layout of commit `abf077b`, which the flow of commit `4f4e93e` rebuilt byte for byte
-(`runs/tile_signoff.rst`, recorded in `runs/signoff.csv`). The top routes to GDS with
+OPEN: every check passes but the V1 corner-spacing rule (14 markers), on the layout of
+commit `abf077b`, which the flow of commit `4f4e93e` rebuilt byte for byte
+(`runs/tile_signoff.rst`, recorded in `runs/signoff.csv`). The rail vias now have M2
+end caps, set after the ECO stage, and the sign-off's drc check reads no marker on the
+rebuilt tile in three draws of windows (run record "Tile V1 corner spacing"). The
+whole run has not been repeated on it. The top routes to GDS with
 router markers left and its timing not closed; its whole sign-off run on the layout of
 commit `38bd300` is in `runs/top_signoff.rst`. RTL freeze is declared at commit
 `bf315ec` (below). Tile figures come from the layout of commit `abf077b`, top figures
@@ -84,8 +87,7 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top drop (10.78% VDD, 12.20% VSS), slew and capacitance on the tiles' long result
   nets and the delay cells, port-register skew (up to 69.2 ps off the mean) and the
   skew across the tiles and the top (121.4 ps at SS, against 120).
-- The tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed and final
-  utilization.
+- The die's aspect (1.38:1); the top's placed and final utilization.
 
 The top's whole run ended FAIL, since the rows for its layout checks were written
 while it ran; the lvs check alone, run again afterwards, reads its row as OPEN.
