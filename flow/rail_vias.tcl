@@ -1,5 +1,4 @@
-# Rail via stage: the M2 of the grid's M1 vias run out past their outer cuts,
-# on the routed design
+# Rail via stage: M2 end caps on the grid's M1 vias of the routed design
 
 source flow/load.tcl
 read_db $build/final.odb
