@@ -62,16 +62,17 @@ Fix
 We gave the rail vias' M2 an end cap of 9 nm past the outer cuts (enclosure 2 nm to 9
 nm), so that every such pair falls under V1.S.4. The rail and the first M2 track are 27
 nm apart edge to edge, so the pair meets 27 nm wherever the router puts its cut along
-the track. No cut moves. The other ways were worse. A cut spacing in a copy of the
-technology LEF applies in every direction and would also forbid the aligned cuts at 18
-nm on neighbouring tracks, which means a rerouted tile. A different cut pitch moves the
-conflict to other pins (two cuts at 54 nm gave 52 markers, all with cuts on the site
-grid).
+the track. No cut moves. We did not try the other ways. A cut spacing in a copy of the
+technology LEF applies in every direction, so it would also forbid the aligned cuts at
+18 nm on neighbouring tracks, and the tile would be routed again. A different cut pitch
+moves the conflict to other pins (two cuts at 54 nm gave 52 markers, all with cuts on
+the site grid).
 
-The change was first made in the grid, right after the supply grid is generated. It
-moved the placement, because placement reads the grid's M2 in its congestion estimate:
-setup at SS after placement read 8.9 ps against 19.1 ps, and at FF 110.0 ps against
-123.3 ps. It therefore runs as a stage of its own after the ECO stage, which widens the
+The change was first made in the grid, right after the supply grid is generated, and
+the tile was placed again. The placement moved, most likely through the congestion
+estimate, which sees the grid's M2. Setup at SS after placement read 8.9 ps against
+19.1 ps, and at FF 110.0 ps against 123.3 ps, so that build was stopped there. The
+change therefore runs as a stage of its own after the ECO stage, which widens the
 one via definition and writes the final database and DEF again::
 
    rail vias: 1 via definitions (via1_2_120_18_1_2_36_36), 3988 placed, M2 end cap 0.009 um
@@ -84,8 +85,8 @@ and abstract are the same byte for byte.
 Results
 -------
 
-The tile was rebuilt from the snapshot's routed database with ``make gds-tile views-tile
-THREADS=4``, which ran the ECO stage (the same result as before), the new stage,
+The tile was rebuilt from the routed database of that layout with ``make gds-tile
+views-tile THREADS=4``, which ran the ECO stage (the same result as before), the new stage,
 extraction, GDS and views. The drc check of the sign-off ran on the old and the new
 GDS with the same draw of 36 windows, and twice more on the new one with ``--seed 2``
 and ``--seed 3``.
@@ -101,6 +102,9 @@ setup at SS, final (flow)           +6.5 ps                   +6.5 ps
 hold at SS, final (flow)            +11.6 ps                  +11.6 ps
 setup and hold at FF, final (flow)  +96.2 ps, +8.3 ps         +96.2 ps, +8.3 ps
 route check                         passed (earlier record)   passed
+setup and hold, sign-off            +7.7 ps, +8.2 ps          +7.7 ps, +8.2 ps
+drop, VDD and VSS (sign-off)        1.26% (whole run)         1.26%, 0.95%
+lvs (sign-off)                      passed (whole run)        passed
 =================================== ========================= =========================
 
 From the drc runs, before, after, and after with the pending row removed::
@@ -111,10 +115,10 @@ From the drc runs, before, after, and after with the pending row removed::
          fail pending/rule/V1.S.3: nothing fails under the pending row xtc_tile:drc:rule/V1.S.3: remove the row
    PASS  drc          3 of 3 items passed, 671 s
 
-The stock rules' markers are the same rule by rule in the default draw. ``make check-route-tile`` passed every item: no overflow, no
-unrouted net, 0 router violations, setup and hold at SS and FF in both modes (shift
-hold +28.9 ps at SS, +8.4 ps at FF) and the floorplan items at the final stage
-(utilization 70.8%).
+The stock rules' markers are the same rule by rule in the default draw. ``make
+check-route-tile`` passed every item: no overflow, no unrouted net, 0 router
+violations, setup and hold at SS and FF in both modes (shift hold +28.9 ps at SS, +8.4
+ps at FF) and the floorplan items at the final stage (utilization 70.8%).
 
 The extra M2 adds a little capacitance to the signal nets that run beside the rail
 vias. The Liberty views change at the last printed digit (0.01 at most), so the top's
@@ -123,8 +127,9 @@ synthesis will run again when it takes the new views.
 Not checked
 -----------
 
-The whole sign-off run was not repeated, so ir, lvs and the record are not renewed.
-The three draws covered about 55 of the 60 windows, as read from the windows' extents.
+The whole sign-off run was not repeated, and the recorded sign-off figures are not
+renewed. Of its checks, drc, slack, electrical, ir and lvs ran on the new layout and
+passed, and the others did not run. The three draws covered about 55 of the 60 windows, as read from the windows' extents.
 The top was not rebuilt. Of its 35 V1.S.3 markers, 10 lie inside the tiles and have
 this same form, so they should clear once the top takes the new tile GDS. The other 25
 pair the top's own three-cut rail vias with cuts of SDFHx1 to SDFHx3 (24) and one
