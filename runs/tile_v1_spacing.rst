@@ -35,7 +35,7 @@ marker (um)       router cut (um)         rail cut (um)       net, pin
 4.02, 125.53      4.005, 125.505          4.032, 125.550      ``_14714_``, ``_34826_/SN`` (FAx1)
 17.52, 127.42     17.505, 127.395         17.532, 127.440     ``_14181_``, ``_34416_/SN`` (FAx1)
 20.22, 35.89      20.205, 35.865          20.232, 35.910      ``_20699_``, ``_39428_/SN`` (FAx1)
-4.02, 58.03       4.005, 58.005           4.032, 58.050      ``_03334_``, ``_26160_/SN`` (FAx1)
+4.02, 58.03       4.005, 58.005           4.032, 58.050       ``_03334_``, ``_26160_/SN`` (FAx1)
 14.82, 102.35     14.805, 102.375         14.832, 102.330     ``_25150_``, ``tap_q[670]/D`` (SDFHx4)
 20.28, 111.53     20.295, 111.555         20.268, 111.510     ``_11419_``, ``_32310_/SN`` (FAx1)
 22.98, 111.76     22.995, 111.735         22.968, 111.780     ``_12026_``, ``_32781_/SN`` (FAx1)
