@@ -44,5 +44,8 @@ foreach net [$block getNets] {
 }
 puts "rail vias: [llength $widened] via definitions ($widened), $placed placed, M2 end cap $end_cap_um um"
 
-write_db $build/final.odb
+# Only the DEF, which the GDS and the sign-off read, takes the end caps. The
+# database stays as the ECO stage wrote it, so that the parasitics and the
+# views for the level above are those of the routed design, and the top need
+# not be built again for a change in M2 shapes of the supply alone.
 write_def $build/final.def

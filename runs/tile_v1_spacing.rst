@@ -73,7 +73,7 @@ the tile was placed again. The placement moved, most likely through the congesti
 estimate, which sees the grid's M2. Setup at SS after placement read 8.9 ps against
 19.1 ps, and at FF 110.0 ps against 123.3 ps, so that build was stopped there. The
 change therefore runs as a stage of its own after the ECO stage, which widens the
-one via definition and writes the final database and DEF again::
+one via definition and writes the final DEF again::
 
    rail vias: 1 via definitions (via1_2_120_18_1_2_36_36), 3988 placed, M2 end cap 0.009 um
 
@@ -121,8 +121,11 @@ violations, setup and hold at SS and FF in both modes (shift hold +28.9 ps at SS
 ps at FF) and the floorplan items at the final stage (utilization 70.8%).
 
 The extra M2 adds a little capacitance to the signal nets that run beside the rail
-vias. The Liberty views change at the last printed digit (0.01 at most), so the top's
-synthesis will run again when it takes the new views.
+vias. Written into the database, it changed the Liberty views at the last printed digit
+(0.01 at most), which would build the top again from synthesis. The stage therefore
+writes the DEF alone, which the GDS and the sign-off read, and the database, the
+parasitics and the views for the top stay those of the ECO stage. The sign-off figures
+above were read on the DEF with the end caps, so they still hold.
 
 Not checked
 -----------
