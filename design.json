@@ -69,7 +69,8 @@
       "+test=arm_phases",
       "+test=reset_compute",
       "+test=reset_config",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+1"
     ]
   },
   "spec": "doc/interface.rst",

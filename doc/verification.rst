@@ -83,5 +83,45 @@ reset_config    ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cy
                 request waiting on the compute reset or on a fit, and an access in the
                 first cycle after it
 reset_both      both resets together at their minimum lengths from the power-up state,
-                in mid-traffic and mid-transfer, and an access right after
+                in mid-traffic and in each ``cfg_clk`` cycle of a write with the master
+                dropping or holding ``reg_req``, and an access right after
+reset_start     both resets at their minimum lengths from time 0 and from random register
+                values, a read raised in the first cycle with ``cfg_rst_n`` high (not
+                taken), each reset alone at its minimum length in mid-traffic, a write
+                held back by the compute reset that acts in the first cycle after it, and
+                reads raised in the first and second cycles outside the configuration
+                reset (only the second is taken)
 =============== ========================================================================
+
+Resets
+------
+
+The resets get the most runs, because a reset can land in any cycle of a transfer
+between the clocks. The table gives the run that covers each case.
+
+================================================== ==========================================
+case                                               run
+================================================== ==========================================
+``rst_n`` alone in mid-traffic                     reset_compute, reset_start
+``cfg_rst_n`` alone in mid-traffic                 reset_config, reset_start
+``rst_n`` in each ``clk`` cycle of a transfer      reset_compute (a write, and a SAVED read
+                                                   around its action)
+``cfg_rst_n`` in each ``cfg_clk`` cycle            reset_config (a write and a read)
+both in each ``cfg_clk`` cycle of a transfer       reset_both (a write)
+an access in the first cycle after ``rst_n``       reset_compute, reset_start
+an access in the first cycles after ``cfg_rst_n``  reset_start, reset_config
+each reset alone at its minimum length             reset_compute, reset_config, reset_start
+both together at their minimum lengths             reset_both, reset_start
+a random start state                               reset_start, from four seeds
+================================================== ==========================================
+
+Note that a request raised in the first cycle outside the configuration reset is not
+taken until the master drops it, since ``reg_req`` has not been seen low outside the
+reset. The earliest request that is taken is raised one cycle later.
+
+Every other run starts from zeros in the RTL. reset_start is run from random values in
+every register and memory, with the simulator's random initialization (Verilator's
+``+verilator+rand+reset+2`` and a seed, given with the run's plusargs). Seed 1 is one
+of the bench's runs, and seeds 2 to 4 are an extra bench of the top's sign-off
+configuration, which the mutant and coverage checks run. The model starts the bridge
+idle, so the run expects nothing that depends on the state before the resets.

@@ -1274,14 +1274,89 @@ def reset_both(bench, plan):
         traffic.steady()
         yield from master.wait_clk(50)
 
-        # both together in mid-traffic and mid-transfer, then an access right after
+        # both together in mid-traffic and in each cycle of a write, then an access right after
         value = 0x80
-        for position, holding in ((2, True), (3, False), (4, False), (5, False), (6, False),
-                                  (8, False), (3, True), (5, True)):
-            value += 1
-            yield from reset_case(bench, 1, holding, position, FB_DELAY, value, with_compute=True)
-            yield from master.read(FB_DELAY)
-            yield from master.read(LIVE + 0)
+        for holding in (True, False):
+            for position in range(-1 if holding else 3, 11):
+                value += 1
+                yield from reset_case(bench, 1, holding, position, FB_DELAY, value, with_compute=True)
+                yield from master.read(FB_DELAY)
+                yield from master.read(LIVE + 0)
+        traffic.idle()
+        yield from master.wait_clk(20)
+    return main()
+
+
+def unserved_read(bench, address, cycles):
+    """A read raised now and held for cycles cfg cycles, which must not be taken; reg_req is low
+    in the cycle this returns."""
+    inputs = bench.cfg
+    taken = len(bench.model.config.events)
+    inputs.reg_req = 1
+    inputs.reg_we = 0
+    inputs.reg_addr = address
+    yield cycles
+    if len(bench.model.config.events) != taken or bench.reg_ack_at(bench.cfg_cycle - 1) != 0:
+        raise ScenarioError(f"a read raised in cfg cycle {bench.cfg_cycle - cycles} was taken")
+    inputs.reg_req = 0
+    yield 1
+
+
+def reset_start(bench, plan):
+    # Both resets at their minimum lengths from time 0. The bench runs this from random
+    # register values, so nothing may depend on the state before the resets.
+    power_up(bench, compute_release=4, config_release=3)
+    traffic, stand_in = start_streams(bench, rx_period=2)
+    traffic.steady()
+    master = Master(bench)
+    identity = identity_entries(bench.taps)
+    history_taps = entries_from(bench.taps, {0: [(48, 0), (24, -8)], 1: [(40, 6), (-20, 10)],
+                                             2: [(64, 0), (16, 16)], 3: [(56, -3), (-30, 0)]})
+
+    def config_reset():
+        """cfg_rst_n low for 3 cycles from now; returns the first cycle outside the reset."""
+        low_from = bench.cfg_cycle
+        bench.cfg.cfg_rst_n = 0
+        yield 3
+        bench.cfg.cfg_rst_n = 1
+        return low_from + 5
+
+    def main():
+        # a read raised in the first cycle with cfg_rst_n high and held is not taken, since
+        # reg_req was never seen low outside the reset
+        yield at(3)
+        yield from unserved_read(bench, ID, 8)
+        yield from master.read(ID, ID_VALUE | bench.taps)
+        yield from master.read(STATUS, 0)
+        yield from master.read(CTRL, 0x80)
+        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        yield from master.write_taps(history_taps, range(4))
+        yield from master.write(COMMAND, COMMAND_SWAP)
+        yield from master.wait_clk(40)
+
+        # the compute reset alone at its minimum length, with a write held back by it that acts
+        # in the first cycle after it, beside a valid vector
+        first, last = compute_reset(bench, action_cycle(bench.cfg_cycle) - 1)
+        traffic.forced[last + 1] = 1
+        yield from master.write(FB_DELAY, 0x155)
+        expect(bench.last_event("action")[1], last + 1, "action cycle after the compute reset")
+        yield from master.read(FB_DELAY, 0x155)
+        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        yield from master.write_taps(history_taps, range(4))
+        yield from master.write(COMMAND, COMMAND_SWAP)
+        yield from master.wait_clk(20)
+
+        # the configuration reset alone at its minimum length, a read raised in the first cycle
+        # outside it (not taken), then one raised a cycle after reg_req was seen low
+        outside = yield from config_reset()
+        yield at(outside)
+        yield from unserved_read(bench, FB_DELAY, 6)
+        yield from master.read(FB_DELAY, 0x155)
+        outside = yield from config_reset()
+        yield at(outside + 1)
+        yield from master.read(MONITOR, 3)
+        expect(master.raise_cycle, outside + 1, "first read taken after the configuration reset")
+        yield from master.read(STATUS, 0x10000)
         traffic.idle()
         yield from master.wait_clk(20)
     return main()
@@ -1299,6 +1374,7 @@ RUNS = {
     "reset_compute": (reset_compute, 9),
     "reset_config": (reset_config, 10),
     "reset_both": (reset_both, 11),
+    "reset_start": (reset_start, 12),
 }
 
 

@@ -95,3 +95,13 @@ reason = "read data held from before the acknowledge level rises until the hands
 scheme = "qualified"
 from = ["u_control.u_bridge.held_write", "u_control.u_bridge.held_address", "u_control.u_bridge.held_data"]
 reason = "request held from before the request level rises until the handshake closes; used only while the synchronized request is high"
+
+# More random starts of the power-up run: the first seed is in design.json, which
+# holds the most runs a bench may have.
+[[extra_bench]]
+top = "xtc_tb"
+files = ["tb/xtc_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_start +verilator+rand+reset+2 +verilator+seed+2",
+            "+test=reset_start +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=reset_start +verilator+rand+reset+2 +verilator+seed+4"]
