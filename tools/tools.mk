@@ -14,3 +14,7 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1
 
 # simulation: the four-state simulator, compiling and running in one call
 SIMULATION = poppy sim
+
+# simulation from random register values in every instance of a module: $(call random_start,SEED,MODULE)
+random_start = --two-state=random:$(1) --two-state-module $(2)
+SIMULATION_THREADS = --threads $(THREADS) --build-threads $(THREADS)
