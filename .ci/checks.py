@@ -18,6 +18,7 @@ FUNCTION = [
     ("function_top", "make function-top"),
     ("reset_x", "make check-reset-x"),
     ("reset_x_check_fails", "make check-reset-bad"),
+    ("reset_start_seeds", "make check-reset-start"),
     ("scan_check_fails", "make check-scan-bad"),
     ("slvt_check_fails", "make check-slvt-bad"),
     ("skew_check_fails", "make check-skew-bad"),

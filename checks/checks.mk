@@ -74,6 +74,42 @@ check-reset-bad:
 	! SIMULATION="$(SIMULATION)" python3 checks/reset_x.py --rtl tests/cases/reset_bad/reset_bad.sv --dut reset_bad \
 	  --out $(OWN)/reset_bad
 
+# The bench's gapped-valid and swap runs on the final netlists of both levels, the top
+# with every tile instance taken from the tile's own netlist. Each run starts from
+# random register values, because the clk side of the register bridge has no reset
+# and stays unknown in a four-state run (reg_ack reads X after the first reset).
+BENCH_FINAL_RUNS := gaps swap
+BENCH_FINAL_SEEDS := 1 2
+BENCH_FINAL_TOP ?= $(FLOW_OUT)/xtc_top/xtc_top.v
+BENCH_FINAL_TILE ?= $(FLOW_OUT)/xtc_tile/xtc_tile.v
+BENCH_FINAL_FILES = $(SCAN_MODELS) $(SRAM_MODELS) rtl/xtc_pkg.sv $(BENCH_FINAL_TILE) $(BENCH_FINAL_TOP) tb/xtc_tb.sv
+
+.PHONY: bench-final
+bench-final: $(CELL_MODELS) $(BENCH_FINAL_TOP) $(BENCH_FINAL_TILE)
+	@mkdir -p $(OWN)/bench_final; status=0; \
+	for run in $(BENCH_FINAL_RUNS); do for seed in $(BENCH_FINAL_SEEDS); do \
+	  log=$(OWN)/bench_final/$$run.seed$$seed.log; \
+	  $(SIMULATION) $(SIMULATION_THREADS) $(call random_start,$$seed,xtc_top) --timescale 1ns/1ps \
+	    $(BENCH_FINAL_FILES) --top xtc_tb +test=$$run +period_ns=0.64 > $$log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  echo "$$run, seed $$seed: $$(grep -E '^(BENCH|FIGURE)' $$log | tr '\n' ' ')"; \
+	done; done; test $$status = 0
+
+# reset_start on the RTL from random register values, over a fixed range of seeds
+RESET_START_SEEDS := 1 2 3 4 5 6 7 8 9 10
+RESET_START_FILES = sim/cells/ICGx1_ASAP7_75t_L.sv $(SRAM_MODELS) rtl/xtc_pkg.sv \
+                    $(filter-out rtl/xtc_pkg.sv,$(sort $(TILE_RTL) $(TOP_RTL))) tb/xtc_tb.sv
+
+.PHONY: check-reset-start
+check-reset-start:
+	@mkdir -p $(OWN)/reset_start; status=0; for seed in $(RESET_START_SEEDS); do \
+	  log=$(OWN)/reset_start/seed$$seed.log; \
+	  $(SIMULATION) $(SIMULATION_THREADS) $(call random_start,$$seed,xtc_top) $(RESET_START_FILES) \
+	    --top xtc_tb +test=reset_start +period_ns=0.64 > $$log 2>&1 || status=1; \
+	  grep -q '^BENCH PASS' $$log || status=1; \
+	  echo "seed $$seed: $$(grep -m1 -E '^(BENCH|ERROR)' $$log)"; \
+	done; test $$status = 0
+
 # SLVT share of the placed cells
 check-slvt-tile:
 	python3 checks/slvt_share.py $(FLOW_OUT)/xtc_tile/placed.def

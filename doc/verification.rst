@@ -112,7 +112,8 @@ an access in the first cycle after ``rst_n``       reset_compute, reset_start
 an access in the first cycles after ``cfg_rst_n``  reset_start, reset_config
 each reset alone at its minimum length             reset_compute, reset_config, reset_start
 both together at their minimum lengths             reset_both, reset_start
-a random start state                               reset_start, from four seeds
+a random start state                               reset_start, from four seeds in the bench
+                                                   and ten in ``make check-reset-start``
 ================================================== ==========================================
 
 Note that a request raised in the first cycle outside the configuration reset is not
@@ -125,3 +126,23 @@ every register and memory, with the simulator's random initialization (Verilator
 of the bench's runs, and seeds 2 to 4 are an extra bench of the top's sign-off
 configuration, which the mutant and coverage checks run. The model starts the bridge
 idle, so the run expects nothing that depends on the state before the resets.
+``make check-reset-start`` runs it again in the project's simulator, with the whole of
+``xtc_top`` started from random values, for seeds 1 to 10.
+
+Final netlists
+--------------
+
+The sign-off command's gate-level check runs every run on each level's synthesized and
+final netlist, from three random starts and from all ones. At the top it takes the
+tiles from their RTL, and at the tile level it puts the tile's netlist into the RTL
+of the top, so no run has both final netlists together. ``make bench-final`` runs
+gaps (gapped valid) and swap (a swap mid-stream) on the top's final netlist with the
+tile's final netlist in all eight tile instances, with the cell models from the slow
+corner's Liberty and no delays. The netlists are ``build/xtc_top/xtc_top.v`` and
+``build/xtc_tile/xtc_tile.v`` unless ``BENCH_FINAL_TOP`` and ``BENCH_FINAL_TILE`` name
+others.
+
+Each run starts from random register values, with seeds 1 and 2. A four-state run
+from X cannot be used here, because the ``clk`` side of the register bridge is never
+reset. Its levels stay unknown in the netlist, and ``reg_ack`` reads X from the second
+cycle after the configuration reset ends.

@@ -189,3 +189,15 @@ The record of each run is in the file that the last column names.
      - 55,130 markers
      - not read
      - top_signoff.rst
+
+   * - reset_start from random starts, gaps and swap on both final netlists
+     - 8f9f5f9
+     - top with tiles
+     - RTL, final netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_runs.rst

@@ -1,0 +1,73 @@
+Reset runs and the bench on the final netlists
+==============================================
+
+We added reset_start to the bench and widened reset_both to every ``cfg_clk`` cycle of
+a write (Verification, section Resets). On the RTL the sign-off bench passes all 12 of
+its runs, reset_start from seed 1 among them. The runs now take 37.8 s together, against
+34.7 s before. Seeds 2 to 4 of reset_start pass as well.
+
+A random start breaks the register port
+---------------------------------------
+
+Beyond the four registered seeds, reset_start was run from seeds 5 to 404 with the
+bench's own Verilator build, and 18 of the 400 failed. They fall into three groups:
+
+========================================================= ===================================
+first mismatch                                            seeds
+========================================================= ===================================
+``cfg cycle 16 reg_ack: expected 1, got 0``               108, 125, 147, 158, 214, 216, 239,
+                                                          244, 251, 265, 299, 316, 373, 393
+``cfg cycle 26 reg_rdata: expected 0, got 10000``         77, 168, 252
+``clk cycle 590 out_data word 16``                        97
+========================================================= ===================================
+
+``make check-reset-start`` repeats the run in the project's simulator. There seed 4
+fails in the first way and seeds 1 to 3 and 5 to 10 pass. Its waveform shows the cause
+of the first group. The bridge powers up in CANCELLING with ``request_level`` low, so
+the ``clk`` side never raises ``seen``. In reset the bridge leaves CANCELLING only on
+``seen``, so it stays there through the configuration reset and after it. The port
+never acknowledges a request again, and only a power cycle that draws other values
+clears it. A fix in the RTL would leave CANCELLING in reset when ``request_level`` is
+already low. WAITING and ACKNOWLEDGED with the level low take the same path in reset.
+
+The other two groups were not traced in a waveform. The RTL points to one cause. The
+register file's selects, ``write_q`` and ``swap_command_q``, and the tap control's read
+decodes, load only while ``request`` is low. When the bridge powers up with a request
+level high, ``request`` can stay high through the whole compute reset, which lasts 4
+``clk`` cycles, while the configuration reset has not yet acted. The first cycle after
+the compute reset then acts on the power-up values of those flops, not on the held
+request. This gives a swap that nobody asked for (STATUS reads swaps = 1) or writes
+into PENDING words that the next swap makes live (the ``out_data`` mismatch).
+Holding ``rst_n`` low until the configuration reset has ended would avoid this
+second fault. The specification gives no such order today.
+
+Both faults are in the frozen RTL and are listed in ``signoff/pending``. The bench's
+four seeds pass and stay registered. ``make check-reset-start`` fails on seed 4 and
+runs in CI as a listed miss.
+
+Gapped valid and swap on both final netlists
+--------------------------------------------
+
+``make bench-final`` ran on the final netlists of commit 38bd300 (the top's
+``xtc_top.v`` with the tile's ``xtc_tile.v`` in all eight instances), two threads:
+
+======== ====== ======================================= =======
+run      seed   result                                  minutes
+======== ====== ======================================= =======
+gaps     1      BENCH PASS                              about 5
+gaps     2      BENCH PASS                              about 5
+swap     1      BENCH PASS, swap_latency_cycles 0       about 3
+swap     2      BENCH PASS, swap_latency_cycles 0       about 3
+======== ====== ======================================= =======
+
+All four took 17.4 minutes. A first try of swap from X in four states failed at once:
+
+::
+
+   ERROR: tb/xtc_tb.sv:387: cfg cycle 7 reg_ack: expected 0, got X
+
+This is the bridge's unreset ``clk`` side again. In the netlist an unknown state
+never resolves, where the RTL's ``case`` falls to its default. For that reason the
+target starts from random values. The other runs (workload, the learning runs and the
+reset runs) were not run on the linked netlists. The sign-off command's gate-level
+check covers them on each level's final netlist alone.

@@ -28,7 +28,8 @@ from the layout of commit `38bd300`, unless a row says otherwise.
 | input to output latency | at most 10 cycles | 6 cycles | testbench, workload run |
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
-| outputs against the model | bit for bit | 15 of 15 bench items (top), 13 of 13 (tile) | sign-off `bench` |
+| outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start from random starts fails on seed 4 of 10 and on 18 of 400 more (open) | sign-off `bench`, `make check-reset-start` |
+| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each (snapshot of commit `38bd300`) | `make bench-final` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
@@ -84,6 +85,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top drop (10.78% VDD, 12.20% VSS), slew and capacitance on the tiles' long result
   nets and the delay cells, port-register skew (up to 69.2 ps off the mean) and the
   skew across the tiles and the top (121.4 ps at SS, against 120).
+- The register port after a random power-up, both faults of the frozen RTL: the bridge
+  can start in a state that no reset leaves, so `reg_ack` never rises, and a compute
+  reset that ends before the configuration reset can act on the register file's
+  power-up decodes (`runs/reset_runs.rst`).
 - The tile's V1.S.3 markers; the die's aspect (1.38:1); the top's placed and final
   utilization.
 
@@ -128,6 +133,9 @@ should survive a new clone.
   `check-slvt-tile` (and `-top`), `check-reset-x`, `check-flat`, `equiv-tile` and
   `equiv-top` are the project's own checks; each has a `-bad` twin that must fail.
   `own-checks-final` runs them on the final layouts.
+- `make check-reset-start` runs reset_start on the RTL from ten random starts, and
+  `make bench-final` runs gaps and swap on the top's final netlist with the tile's
+  final netlist linked (`build/xtc_top/xtc_top.v`, `build/xtc_tile/xtc_tile.v`).
 - `make cases` writes the vectors again from the model; `make check-cases` checks that
   the committed ones are what the model gives.
 - `make function-top`, `make function-tile` run the sign-off command's function checks
