@@ -107,7 +107,7 @@ check-reset-start:
 	  $(SIMULATION) $(SIMULATION_THREADS) $(call random_start,$$seed,xtc_top) $(RESET_START_FILES) \
 	    --top xtc_tb +test=reset_start +period_ns=0.64 > $$log 2>&1 || status=1; \
 	  grep -q '^BENCH PASS' $$log || status=1; \
-	  echo "seed $$seed: $$(grep -m1 -E '^(BENCH|ERROR)' $$log)"; \
+	  echo "seed $$seed: $$(grep -m1 -oE 'BENCH (PASS|FAIL)|(clk|cfg) cycle .*' $$log)"; \
 	done; test $$status = 0
 
 # SLVT share of the placed cells
