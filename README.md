@@ -62,8 +62,9 @@ changes need a reason from a report, a review or a failing test.
 ## Closed and open
 
 Closed: the specification and plan (doc/), the reference model and its vectors, the
-RTL of both levels at full size, the testbench (all runs pass on the RTL and the
-netlists), the mutant bars at both levels, constraints for both modes, the flow from
+RTL of both levels at full size, the testbench (every run of the bench passes on the
+RTL; reset_start and the wider reset_both have not yet run on the netlists through the
+sign-off command), the mutant bars at both levels, constraints for both modes, the flow from
 synthesis to GDS at both levels with scan, clock trees, routing, an ECO stage and
 extraction, the tile's views for the top, the hand-off target (`make handoff`), the
 tile's supply grid (drop 1.26%), equivalence of the netlists after the ECO stage at both
