@@ -7,6 +7,9 @@ its runs, reset_start from seed 1 among them. The runs now take 37.8 s together,
 34.7 s before, and the tile's bench passes its 14 items. Seeds 2 to 4 of reset_start
 pass as well, in the coverage check, which now reaches 99.31% of lines and 98.31% of
 branches (98.6% and 97.5% by the design's own bench alone).
+The mutant check passes too (2,016 s on three cores): every run, the extra seeds
+included, passes with no mutant on, and one survivor is left among the 30 mutants
+drawn over all modules and two among the 20 in control logic.
 
 A random start breaks the register port
 ---------------------------------------
