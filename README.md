@@ -31,7 +31,8 @@ from the layout of commit `38bd300`, unless a row says otherwise.
 | input to output latency | at most 10 cycles | 6 cycles | testbench, workload run |
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
-| outputs against the model | bit for bit | 15 of 15 bench items (top), 13 of 13 (tile) | sign-off `bench` |
+| outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start from random starts fails on seed 4 of 10 and on 18 of 400 more (open) | sign-off `bench`, `make check-reset-start` |
+| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each (snapshot of commit `38bd300`) | `make bench-final` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
 | mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
@@ -64,8 +65,9 @@ changes need a reason from a report, a review or a failing test.
 ## Closed and open
 
 Closed: the specification and plan (doc/), the reference model and its vectors, the
-RTL of both levels at full size, the testbench (all runs pass on the RTL and the
-netlists), the mutant bars at both levels, constraints for both modes, the flow from
+RTL of both levels at full size, the testbench (every run of the bench passes on the
+RTL; reset_start and the wider reset_both have not yet run on the netlists through the
+sign-off command), the mutant bars at both levels, constraints for both modes, the flow from
 synthesis to GDS at both levels with scan, clock trees, routing, an ECO stage and
 extraction, the tile's views for the top, the hand-off target (`make handoff`), the
 tile's supply grid (drop 1.26%), equivalence of the netlists after the ECO stage at both
@@ -87,6 +89,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top drop (10.78% VDD, 12.20% VSS), slew and capacitance on the tiles' long result
   nets and the delay cells, port-register skew (up to 69.2 ps off the mean) and the
   skew across the tiles and the top (121.4 ps at SS, against 120).
+- The register port after a random power-up, both faults of the frozen RTL: the bridge
+  can start in a state that no reset leaves, so `reg_ack` never rises, and a compute
+  reset that ends before the configuration reset can act on the register file's
+  power-up decodes (`runs/reset_runs.rst`).
 - The die's aspect (1.38:1); the top's placed and final utilization.
 
 The top's whole run ended FAIL, since the rows for its layout checks were written
@@ -133,6 +139,11 @@ should survive a new clone.
   `check-slvt-tile` (and `-top`), `check-reset-x`, `check-flat`, `equiv-tile` and
   `equiv-top` are the project's own checks; each has a `-bad` twin that must fail.
   `own-checks-final` runs them on the final layouts.
+- `make check-reset-start` runs reset_start on the RTL from ten random starts (a
+  failing seed passes the check only where `signoff/pending` lists it as
+  `reset_start/seedN`, and its `-bad` twin must fail on seed 4 without the list), and
+  `make bench-final` runs gaps and swap on the top's final netlist with the tile's
+  final netlist linked (`build/xtc_top/xtc_top.v`, `build/xtc_tile/xtc_tile.v`).
 - `make cases` writes the vectors again from the model; `make check-cases` checks that
   the committed ones are what the model gives.
 - `make function-top`, `make function-tile` run the sign-off command's function checks
