@@ -212,3 +212,51 @@ The record of each run is in the file that the last column names.
      -
      -
      - reset_runs.rst
+
+   * - top, ports at their pins, placements A to E
+     - c387b65 (working copies)
+     - top
+     - placement, tree
+     - -35.2 to -3,994.9
+     - see record
+     -
+     - not routed
+     - not routed
+     - not read
+     - top_ports_and_repair.rst
+
+   * - top, repair on the global routes (F)
+     - c387b65
+     - top
+     - route
+     - -422.0 (global routes)
+     -
+     - -30.7
+     - 47 edges short
+     - 51,992 markers
+     - not read
+     - top_ports_and_repair.rst
+
+   * - top, buffers at the tiles' pins, new supply grid (G)
+     - de0be0f
+     - top
+     - final
+     - -305.4 (sign-off)
+     - -276,136 (flow report)
+     - -147.5 (sign-off)
+     - 0
+     - 4,076 markers (route stage)
+     - not read
+     - top_ports_and_repair.rst
+
+   * - top, supply grid from the strips' power density
+     - 0265f7d
+     - top
+     - grid on the routed layout of 38bd300
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_grid.rst

@@ -13,17 +13,20 @@ register port and nine SRAMs around them.
 
 ![routed top level](runs/xtc_top_final.png)
 
-**Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run is
-OPEN: every check passes but the V1 corner-spacing rule (14 markers), on the layout of
-commit `abf077b`, which the flow of commit `4f4e93e` rebuilt byte for byte
-(`runs/tile_signoff.rst`, recorded in `runs/signoff.csv`). The rail vias now have M2
-end caps, set after the ECO stage, and the sign-off's drc check reads no marker on the
-rebuilt tile in three draws of windows (run record "Tile V1 corner spacing"). The
-whole run has not been repeated on it. The top routes to GDS with
-router markers left and its timing not closed; its whole sign-off run on the layout of
-commit `38bd300` is in `runs/top_signoff.rst`. RTL freeze is declared at commit
-`bf315ec` (below). Tile figures come from the layout of commit `abf077b`, top figures
-from the layout of commit `38bd300`, unless a row says otherwise.
+**Status: not signed off.** Both levels reach GDS. The tile's whole sign-off run was
+OPEN with one rule pending (V1 corner spacing, 14 markers) on the layout of commit
+`abf077b` (`runs/tile_signoff.rst`, recorded in `runs/signoff.csv`). The rail vias now
+get M2 end caps in a stage after the ECO stage, and the sign-off's drc check reads no
+marker on the rebuilt tile in three draws of windows, with slack, electrical, ir and lvs
+passing again (run record "Tile V1 corner spacing"); the whole run has not been
+repeated on it. The top routes to GDS with router markers left and its timing not
+closed. Its layout of record is that of commit `de0be0f` (top flow of `87a89f5`, the
+tile's DEF and GDS with the end caps of `5a075c0`), on which the sign-off command ran
+its ir, slack and electrical checks (`runs/top_ports_and_repair.rst`); its last whole
+sign-off run, on the layout of commit `38bd300`, is in `runs/top_signoff.rst`. RTL
+freeze is declared at commit `bf315ec` (below). Tile figures come from the layout of
+commit `abf077b`, top figures from the layout of commit `de0be0f`, unless a row says
+otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -37,17 +40,17 @@ from the layout of commit `38bd300`, unless a row says otherwise.
 | mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
-| setup slack at SS, top | 0 | -583.7 ps (open; -586.0 on the route check) | top whole run |
-| hold slack, top | 0 | -21.7 ps (SS), -47.5 ps (FF) functional; -40.7 ps (FF) shift (open) | route check |
-| flat timing, both levels' final netlists | 0 | setup -607.3 ps (SS), -212.1 ps (FF); hold -1.9 ps (FF) (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 121.4 ps at SS, 107.0 at TT, 110.9 at FF (open) | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 69.2 ps (sample inputs, SS) (open) | skew check |
-| router violations | 0 | tile 0; top 55,130 markers (open) | route check |
+| setup slack at SS, top | 0 | -305.4 ps (open; -583.7 on the layout of `38bd300`) | sign-off `slack` |
+| hold slack, top | 0 | -147.5 ps (SS), -136.0 ps (FF), both modes (open; -38.8 on the layout of `38bd300`) | sign-off `slack` |
+| flat timing, both levels' final netlists | 0 | setup -607.3 ps (SS), -212.1 ps (FF); hold -1.9 ps (FF) on the layout of `38bd300`, not run on `de0be0f` (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 121.4 ps at SS, 107.0 at TT, 110.9 at FF on the layout of `38bd300`, not run on `de0be0f` (open) | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 69.2 ps (sample inputs, SS) on the layout of `38bd300` (open) | skew check |
+| router violations | 0 | tile 0; top 4,076 markers after the route stage, 7,410 in both reports (open) | route check |
 | power, workload run at TT | reported | tile 18.5 mW, top 261.3 mW with its tiles | sign-off `power` |
-| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 10.78% VDD, 12.20% VSS (open) | sign-off `ir` |
-| SLVT share | at most 28% | tile 5.5%, top 5.6% (final) | SLVT check |
+| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.12% VDD, 0.81% VSS | sign-off `ir` |
+| SLVT share | at most 28% | tile 5.5%, top 6.3% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.4% at the floorplan, 66.2% placed, 73.3% final (open) | floorplan check |
+| utilization, top | 62% | 50.4% at the floorplan, 64.6% placed, 67.1% final (open) | floorplan check |
 | aspect of the die | about 1.25:1 | 306.84 x 222.21 um, 1.38:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.16 um | floorplan check |
 | scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
@@ -70,33 +73,43 @@ RTL; reset_start and the wider reset_both have not yet run on the netlists throu
 sign-off command), the mutant bars at both levels, constraints for both modes, the flow from
 synthesis to GDS at both levels with scan, clock trees, routing, an ECO stage and
 extraction, the tile's views for the top, the hand-off target (`make handoff`), the
-tile's supply grid (drop 1.26%), equivalence of the netlists after the ECO stage at both
-levels, the scan shift through every chain of both levels' final netlists, the
-four-state reset check, the top's clock-domain crossings (sign-off `crossings` passes),
-a buffer at every port of the top, and flat timing and the own checks on the final
-layouts (run; their misses are listed below).
+tile's supply grid (drop 1.26%) and the top's (1.12% VDD, 0.81% VSS), the tile's V1
+corner spacing (M2 end caps on the rail vias), equivalence of the netlists after the ECO
+stage at both levels, the scan shift through every chain of both levels' final
+netlists, the four-state reset check, the top's clock-domain crossings (sign-off
+`crossings` passes), a buffer at every port of the top and at every tile output, the
+hand-off view checks (`make check-views`; their results are in the integration notes),
+the listing of timing exceptions on tap, valid and swap nets (none), and flat timing
+and the own checks on the final layouts of commit `38bd300` (run; their misses are
+listed below).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 586.0 ps on the route check and by 607.3 ps in flat
-  timing. Placement reaches -52.1 ps since cells over the tile row follow their nets'
-  pins; the loss comes after the tree, where hold repair puts delay cells at the
-  drivers of long nets (input ports to their sample registers, the pass-through
-  outputs), and in the ECO stage. Hold misses by up to 47.5 ps at FF.
-- Top routing: 4,630 router markers after the route stage and 50,500 after the ECO
-  stage's reroute of 7,686 nets, nearly all in the north strip; 253 shorts in the GDS.
-  A second router pass in a session of its own made the count worse and was taken out.
-- Top drop (10.78% VDD, 12.20% VSS), slew and capacitance on the tiles' long result
-  nets and the delay cells, port-register skew (up to 69.2 ps off the mean) and the
-  skew across the tiles and the top (121.4 ps at SS, against 120).
+- Top timing: setup at SS misses by 305.4 ps and hold by 147.5 ps (sign-off). The
+  tiles' result outputs now keep strong buffers at their pins (the worst path of the
+  layout before, 73 fF on a tile's own small buffer, is gone), and the ECO stage no
+  longer loses setup. Hold repair after the tree stopped with its rows packed near the
+  ports (1,083 delay cells against 3,329 on the run before the denser grid), and the
+  ECO stage's repair refuses a route with 4,141 markers, so hold is worse than before.
+  The live tap registers are clocked 219 ps after pass-through stage 2, which feeds
+  their scan inputs.
+- Top routing: 4,076 router markers after the route stage, most in the north strip and
+  at the tiles' north pins; shorts among them (253 in the GDS of the layout before).
+  A second router pass and a repair on the global routes both made the count worse.
+- Slew at 542 pins (SS) on long nets of the top's own logic and the tap bus,
+  port-register skew (69.2 ps off the mean on the layout before) and the skew across the
+  tiles and the top (121.4 ps at SS on the layout before, against 120).
 - The register port after a random power-up, both faults of the frozen RTL: the bridge
   can start in a state that no reset leaves, so `reg_ack` never rises, and a compute
   reset that ends before the configuration reset can act on the register file's
   power-up decodes (`runs/reset_runs.rst`).
-- The die's aspect (1.38:1); the top's placed and final utilization.
+- The die's aspect (1.38:1); the top's placed and final utilization (64.6% and 67.1%).
 
-The top's whole run ended FAIL, since the rows for its layout checks were written
-while it ran; the lvs check alone, run again afterwards, reads its row as OPEN.
+The top's last whole run (layout of commit `38bd300`) ended FAIL, since the rows for
+its layout checks were written while it ran; the lvs check alone, run again afterwards,
+read its row as OPEN. On the layout of commit `de0be0f` only the ir, slack, electrical
+and clocks checks have run, and the top's routing, drc and lvs rows still carry the
+figures of the layout before.
 
 `make signoff` therefore fails: the top's sign-off and the own skew and flat timing
 checks fail on the final layouts.
