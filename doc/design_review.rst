@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by working
 concrete cases through it. Each fault below was shown with a failing case, and the plan
 carries its fix. A second reading of the plan added R1 to R3, and the first layouts
-of the top added R4 and R5.
+of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
+of the sample and result pins to the west and east edges, and the plan does not carry
+their fixes yet.
 
 .. list-table::
    :header-rows: 1
@@ -127,4 +129,57 @@ of the top added R4 and R5.
        the tap control registers its write data, read selects and the swap decode
        while no request is seen.
      - run registers and the other bench runs; the top's placed and routed timing
-
+   * - R6
+     - The tile drops 1.52% of 0.7 V on VDD with its straps at 5.4 um, above its share of
+       1.5%. The 1.26% that the floorplan section gives as the tile's own drop is the mean
+       of its VDD and VSS figures (1.52% and 1.01%), not the worst net. With the top's
+       1.28% the worst VDD path still sums to 2.80%, inside the 3%.
+     - medium
+     - Split the 3% per net by the measured figures, for example 1.4% for the top and 1.6%
+       for the tile (0.12% and 0.08% left on VDD). The tile's figure predates the BUFx8
+       drivers at its result pins, so it is measured again with them.
+     - none yet
+   * - R7
+     - With ``in_*`` on the west edge and ``out_*`` on the east edge, every cut between
+       two tiles is crossed by about 580 sample and result nets at T = 2 (640 at T = 3).
+       Between ``u_tile3`` and ``u_tile4`` these are phases 3 to 7 for tiles 4 to 7 (320),
+       ``y_data`` of tiles 0 to 3 (256) and four valid copies. The 4.32 um north channel
+       holds 277 tracks on M2, M4 and M6 and was sized for the drops alone. The other 303
+       would need 8.3 um of the north strip's M4 and M6 at full use, among the strip's
+       own buffers.
+     - high
+     - Run the trunks on M6 over the tile row (195 um, about 3,000 tracks less the vias of
+       the M8 pairs) and rise on M7 at each tile (about 320 of 464 tracks at T = 3 with
+       the pass-through). ``R_in`` to ``D`` then runs about 270 um without buffers and
+       gets its own timing check, like the pass-through. The alternative is a north
+       channel of about 13 um (14.5 um at T = 3) at the south channel's fill of 69%. The
+       plan must also record where the pins now stand.
+     - none yet
+   * - R8
+     - A strap pair takes 8 of the 40.5 M5 tracks in a 1.944 um pitch only for straps
+       narrower than the tiles' 0.12 um. A pair of 0.12 um straps takes 12 tracks by the
+       plan's own rule of six a strap, which leaves 436 of 619 M5 tracks free over a
+       tile's width, not 495.
+     - low
+     - State the width of the top's M5 straps. Even at 0.12 um the 436 free tracks exceed
+       the 256 north drops, so the pitch stands.
+     - none yet
+   * - R9
+     - The grid names no horizontal layer between M5 and M9 over the east region. Both run
+       north to south, so the SRAMs' M5 pairs and the M5 straps over the lane's rows meet
+       the grid only where the strips' M8 pairs cross them, at the ends of columns about
+       190 um tall. By the plan's square law that is about 310 times the drop of a 10.8 um
+       feed at the same load.
+     - medium
+     - Continue the tile row's M8 pairs every 10.8 um across the east region, where M8 over
+       the macros is free, and say so in the plan.
+     - none yet
+   * - R10
+     - The interface specification gives T as 3 in this build, the plan as 2. A testbench
+       built from the specification alone expects ID to read 0x58544303, while the plan's
+       build returns 0x58544302. The north drop count (256 a tile) and the crossing counts
+       of R7 also differ between the two values.
+     - medium
+     - Give one value in both documents. The specification's own cycle examples are for
+       T = 2, so its "3 in this build" is the line to correct.
+     - none yet
