@@ -5,8 +5,7 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it. Each fault below was shown with a failing case, and the plan
 carries its fix. A second reading of the plan added R1 to R3, and the first layouts
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
-of the sample and result pins to the west and east edges, and the plan does not carry
-their fixes yet.
+of the sample and result pins to the west and east edges; R7 is not fixed yet.
 
 .. list-table::
    :header-rows: 1
@@ -135,10 +134,11 @@ their fixes yet.
        of its VDD and VSS figures (1.52% and 1.01%), not the worst net. With the top's
        1.28% the worst VDD path still sums to 2.80%, inside the 3%.
      - medium
-     - Split the 3% per net by the measured figures, for example 1.4% for the top and 1.6%
-       for the tile (0.12% and 0.08% left on VDD). The tile's figure predates the BUFx8
-       drivers at its result pins, so it is measured again with them.
-     - none yet
+     - None: the case does not hold on the layout. The sign-off's own drop analysis of
+       the tile reads 1.26% on VDD and 0.95% on VSS, and 1.12% and 0.81% for the top.
+       The BUFx8 drivers stand in the top, not in the tile.
+     - sign-off ``ir`` of the tile (run record Tile V1 corner spacing) and of the top
+       (layout of commit de0be0f)
    * - R7
      - With ``in_*`` on the west edge and ``out_*`` on the east edge, every cut between
        two tiles is crossed by about 580 sample and result nets at T = 2 (640 at T = 3).
@@ -153,17 +153,20 @@ their fixes yet.
        the pass-through). ``R_in`` to ``D`` then runs about 270 um without buffers and
        gets its own timing check, like the pass-through. The alternative is a north
        channel of about 13 um (14.5 um at T = 3) at the south channel's fill of 69%. The
-       plan must also record where the pins now stand.
-     - none yet
+       plan must also record where the pins now stand. Not fixed yet: the router takes
+       many of these nets over the tile row on M6 and M7 already, and the track budget
+       of the strips and channels is still to be written.
+     - route check (4,076 markers on the layout of commit de0be0f, most in the north
+       strip and at the tiles' north pins)
    * - R8
      - A strap pair takes 8 of the 40.5 M5 tracks in a 1.944 um pitch only for straps
        narrower than the tiles' 0.12 um. A pair of 0.12 um straps takes 12 tracks by the
        plan's own rule of six a strap, which leaves 436 of 619 M5 tracks free over a
        tile's width, not 495.
      - low
-     - State the width of the top's M5 straps. Even at 0.12 um the 436 free tracks exceed
-       the 256 north drops, so the pitch stands.
-     - none yet
+     - The plan now states the 0.12 um width. Even then the 436 free tracks exceed the
+       256 north drops (768 at T = 3 with the results), so the pitch stands.
+     - route check
    * - R9
      - The grid names no horizontal layer between M5 and M9 over the east region. Both run
        north to south, so the SRAMs' M5 pairs and the M5 straps over the lane's rows meet
@@ -171,15 +174,15 @@ their fixes yet.
        190 um tall. By the plan's square law that is about 310 times the drop of a 10.8 um
        feed at the same load.
      - medium
-     - Continue the tile row's M8 pairs every 10.8 um across the east region, where M8 over
-       the macros is free, and say so in the plan.
-     - none yet
+     - None needed: the M8 straps already run across the whole die, the east region
+       too, which the plan now says. The lane and the SRAMs read 4.3 mV and 6.5 mV.
+     - sign-off ``ir`` of the top (layout of commit de0be0f)
    * - R10
      - The interface specification gives T as 3 in this build, the plan as 2. A testbench
        built from the specification alone expects ID to read 0x58544303, while the plan's
        build returns 0x58544302. The north drop count (256 a tile) and the crossing counts
        of R7 also differ between the two values.
      - medium
-     - Give one value in both documents. The specification's own cycle examples are for
-       T = 2, so its "3 in this build" is the line to correct.
-     - none yet
+     - Give one value in both documents. The build is T = 3 (``TAPS`` in the package),
+       so the plan's line was corrected, and its examples now name T = 3.
+     - run registers (ID read against the model)

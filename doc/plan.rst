@@ -29,7 +29,7 @@ tile        xtc_tile   u_tile0 to u_tile7               once, placed eight times
 =========== ========== ================================ ==============================
 
 Tile ``u_tileP`` computes output phase ``P`` for all four subcarriers. The number of taps
-of each path is the package constant ``TAPS``, 2 in this build (the architecture allows
+of each path is the package constant ``TAPS``, 3 in this build (the architecture allows
 1 to 3). No instance overrides it.
 
 Datapath
@@ -95,7 +95,7 @@ as their rounded upper bits. For each sample the engine issues the 4T accumulato
 computes the error from the mirror while they run, then issues the 4T writes, updating
 the mirror with each write. A sample thus costs 8T cycles, one read and one write of
 each accumulator in the single-port bank, and a pass is ``2048 x 8T + 8`` cycles. Per tap
-and path that is ``4096 + 2/T`` cycles (4,097 at T = 2), within the limit of 4,200.
+and path that is ``4096 + 2/T`` cycles (4,096.7 at T = 3), within the limit of 4,200.
 
 The step 2^-k is applied to the product of the error and the feedback sample in 8-bit
 units, so the accumulator's 18 fractional bits hold the update exactly down to
@@ -175,12 +175,20 @@ Floorplan
 ---------
 
 The eight tiles stand in one row across the middle of the die, ``u_tile0`` at the west.
-Input phase ``p`` reaches tiles ``p`` and ``p + 1`` (at T = 2), which are neighbours.
+Input phase ``p`` reaches tiles ``p`` to ``p + 2`` (at T = 3), which are neighbours.
 The top's cells go in a north strip and a south strip across the full width and in an
 east region, which holds the SRAMs in two columns of four with the tap bank on top. The
 west column is flipped (MY) so that both columns face the lane between them. There is no
 narrow column of cells anywhere, because rows shorter than 14 um beside a macro get no
 well taps from the stock command.
+
+The sample inputs (``in_*``) stand on the north quarter of the west edge and the
+results (``out_*``) on the north quarter of the east edge, next to the north strip and
+the rows above the east column. That is 513 pins an edge, three tracks apart on M4 and
+M6, which take about 42 um of the 55 um. The lowest input pin is still some 50 um below
+the north strip, since the west edge beside the tile row has no rows. Each tile output
+drives a BUFx8 that is kept at its pin, so that a tile's own small port buffer never
+drives a net across the strip.
 
 A routing channel without rows runs along each pin edge of the tile row, between the
 tiles and the strips. A tile has 481 tap pins on its south edge, more than the 464
@@ -206,7 +214,8 @@ about 5 mV in the rails. A strap pair then holds 8 of the 40 M5 tracks in each p
 and over each tile's width 495 of 619 M5 tracks stay free for the drops to its 256
 north pins. Each strip gets a 1.6 um M8 pair over its rows, the tile row M8 pairs
 every 10.8 um with 2 um straps along the tiles' edges, M9 straps every 10.8 um, and
-the SRAMs M5 pairs every 5.4 um. With this grid on the routed layout of commit
+the SRAMs M5 pairs every 5.4 um. The M8 straps run across the whole die, over the
+east region too, and the M5 straps are 0.12 um wide. With this grid on the routed layout of commit
 38bd300, the sign-off's drop analysis read 1.28% on VDD and 1.22% on VSS against the
 top's share of 1.5% (the tile's own drop, 1.26%, is its half of the 3%). The run
 record Top supply grid and its static drop gives the split of the drop by layer and
