@@ -42,9 +42,9 @@ otherwise.
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
 | setup slack at SS, top | 0 | -305.4 ps (open; -583.7 on the layout of `38bd300`) | sign-off `slack` |
 | hold slack, top | 0 | -147.5 ps (SS), -136.0 ps (FF), both modes (open; -38.8 on the layout of `38bd300`) | sign-off `slack` |
-| flat timing, both levels' final netlists | 0 | setup -607.3 ps (SS), -212.1 ps (FF); hold -1.9 ps (FF) on the layout of `38bd300`, not run on `de0be0f` (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 121.4 ps at SS, 107.0 at TT, 110.9 at FF on the layout of `38bd300`, not run on `de0be0f` (open) | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 69.2 ps (sample inputs, SS) on the layout of `38bd300` (open) | skew check |
+| flat timing, both levels' final netlists | 0 | setup -293.1 ps (SS), +0.4 ps (FF); hold -14.8 ps (FF) (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 168.7 ps at SS, 157.9 at TT, 151.9 at FF (open; the live tap registers' gated branch) | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 28.6 ps (sample inputs, FF) | skew check |
 | router violations | 0 | tile 0; top 4,076 markers after the route stage, 7,410 in both reports (open) | route check |
 | power, workload run at TT | reported | tile 18.5 mW, top 261.3 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.12% VDD, 0.81% VSS | sign-off `ir` |
@@ -79,9 +79,9 @@ stage at both levels, the scan shift through every chain of both levels' final
 netlists, the four-state reset check, the top's clock-domain crossings (sign-off
 `crossings` passes), a buffer at every port of the top and at every tile output, the
 hand-off view checks (`make check-views`; their results are in the integration notes),
-the listing of timing exceptions on tap, valid and swap nets (none), and flat timing
-and the own checks on the final layouts of commit `38bd300` (run; their misses are
-listed below).
+the listing of timing exceptions on tap, valid and swap nets (none), and flat timing,
+skew, SLVT and the scan shift through all 62 chains on the final layouts of commit
+`de0be0f` (run; their misses are listed below).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -96,9 +96,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Top routing: 4,076 router markers after the route stage, most in the north strip and
   at the tiles' north pins; shorts among them (253 in the GDS of the layout before).
   A second router pass and a repair on the global routes both made the count worse.
-- Slew at 542 pins (SS) on long nets of the top's own logic and the tap bus,
-  port-register skew (69.2 ps off the mean on the layout before) and the skew across the
-  tiles and the top (121.4 ps at SS on the layout before, against 120).
+- Slew at 542 pins (SS) on long nets of the top's own logic and the tap bus, and the
+  skew across the tiles and the top (168.7 ps at SS against 120), set by the live tap
+  registers' late gated branch. The port groups now keep within 32 ps of their means
+  (the skew check; the sign-off's clocks check has not finished on this layout).
 - The register port after a random power-up, both faults of the frozen RTL: the bridge
   can start in a state that no reset leaves, so `reg_ack` never rises, and a compute
   reset that ends before the configuration reset can act on the register file's
