@@ -119,6 +119,13 @@ markers. The worst hold path runs from pass-through stage 2 into the scan input 
 ``live_taps[319]``, whose clock arrives 219 ps after stage 2's: the live set is
 clocked through its own gate on a late branch.
 
-Not checked on this layout: the sign-off's routing, drc, lvs and clocks checks (the
-clocks run had not finished when this record was written), flat timing across the
-hierarchy, the skew check and the scan shift on the final netlists.
+The sign-off's clocks check found 11 of 16 items passing: 2 of 2,334 port registers
+over 32 ps from their mean (``live_taps[438]``, 114.2 ps at SS), against 694 on the
+layout before, and clock slew of 61.9 ps at TT on 10 pins (60 allowed). The project's
+skew check agrees: every port group keeps within 28.6 ps of its mean, but the skew
+across the tiles and the top is 168.7 ps at SS, set by the live tap registers at
+631.8 ps. Flat timing across the hierarchy (clocks ideal) reads setup -293.1 ps at SS
+and hold -14.8 ps at FF, and the scan shift passes through all 62 chains of the final
+netlists.
+
+Not checked on this layout: the sign-off's routing, drc and lvs checks.

@@ -99,7 +99,8 @@ Open, each in `signoff/pending` with its figure and cause:
 - Slew at 542 pins (SS) on long nets of the top's own logic and the tap bus, and the
   skew across the tiles and the top (168.7 ps at SS against 120), set by the live tap
   registers' late gated branch. The port groups now keep within 32 ps of their means
-  (the skew check; the sign-off's clocks check has not finished on this layout).
+  but for two live tap registers (114.2 ps at SS in the sign-off's clocks check, which
+  also finds 10 clock pins at 61.9 ps of slew at TT against 60).
 - The register port after a random power-up, both faults of the frozen RTL: the bridge
   can start in a state that no reset leaves, so `reg_ack` never rises, and a compute
   reset that ends before the configuration reset can act on the register file's
