@@ -12,7 +12,8 @@ register port.
 
 Every figure below is read from the layouts, the views or the constraints. Top figures
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
-``abf077b``. That layout of the top is not signed off (timing, routing and drop are
+``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, the top's
+present layout of record. No layout of the top is signed off (timing, routing and drop are
 open, as the README lists), so its figures describe the block as it stands, not as it
 will be handed off.
 
@@ -57,8 +58,9 @@ rails.
 
 The specification allows 3% static drop on each rail. The block takes 1.5% of it inside
 its pins, and the chip's grid up to the M9 straps takes the other 1.5%. The layout of
-commit ``38bd300`` does not keep its share yet: it drops 10.78% on VDD and 12.20% on VSS
-at TT with 261.3 mW, fed at its M9 straps. The SRAMs are counted at 3 mW each for the
+commit ``38bd300`` did not keep its share: it dropped 10.78% on VDD and 12.20% on VSS
+at TT with 261.3 mW, fed at its M9 straps. With the denser grid of the layout of
+commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS. The SRAMs are counted at 3 mW each for the
 capture macros and 1 mW for the tap bank in that analysis.
 
 Clocks and timing
@@ -93,8 +95,10 @@ tree balanced at one corner only will not hold the others. The budgets below car
 of setup and 8 ps of hold uncertainty for the clock at both ends. Any skew the chip
 leaves between its flops and the block's mean beyond that comes straight off the
 slack of the interface. Inside the block, the port registers should sit within 32 ps of
-their mean. The layout of commit ``38bd300`` misses that (69.2 ps on the sample inputs at
-SS), so the true window at those ports is narrower than the budgets suggest.
+their mean. The layout of commit ``38bd300`` missed that (69.2 ps on the sample inputs at
+SS). On the layout of commit ``de0be0f`` every port group keeps within 28.6 ps but for
+two live tap registers (114.2 ps at SS), so the window at those ports is narrower than
+the budgets suggest.
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
@@ -198,7 +202,10 @@ the slack at every port with a zero delay on its clock must agree within 10 ps w
 final layout of the same corner, timed with its SPEF in a session of that corner alone.
 Each corner is compared with ideal inputs, as the views are written, and with the
 ``BUFx2`` driver that the constraints assume. The results on the layouts of commits
-``38bd300`` and ``abf077b``:
+``38bd300`` and ``abf077b`` are below. On the top's layout of commit ``de0be0f`` the
+outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, and
+with the driver the inputs differ by up to 31.5 ps on setup and 29.0 ps on hold
+(``in_data[316]`` at TT).
 
 ================================== ================= ==================================
 comparison                         top               tile
