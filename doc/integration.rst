@@ -204,8 +204,8 @@ Each corner is compared with ideal inputs, as the views are written, and with th
 ``BUFx2`` driver that the constraints assume. The results on the layouts of commits
 ``38bd300`` and ``abf077b`` are below. On the top's layout of commit ``de0be0f`` the
 outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, and
-with the driver the inputs differ by up to 31.5 ps on setup and 29.0 ps on hold
-(``in_data[316]`` at TT).
+with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
+(``in_data[316]`` at SS).
 
 ================================== ================= ==================================
 comparison                         top               tile
