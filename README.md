@@ -22,7 +22,7 @@ passing again (run record "Tile V1 corner spacing"); the whole run has not been
 repeated on it. The top routes to GDS with router markers left and its timing not
 closed. Its layout of record is that of commit `de0be0f` (top flow of `87a89f5`, the
 tile's DEF and GDS with the end caps of `5a075c0`), on which the sign-off command ran
-its ir, slack and electrical checks (`runs/top_ports_and_repair.rst`); its last whole
+its ir, slack, electrical and clocks checks (`runs/top_ports_and_repair.rst`); its last whole
 sign-off run, on the layout of commit `38bd300`, is in `runs/top_signoff.rst`. RTL
 freeze is declared at commit `bf315ec` (below). Tile figures come from the layout of
 commit `abf077b`, top figures from the layout of commit `de0be0f`, unless a row says
@@ -35,9 +35,9 @@ otherwise.
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
 | outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start from random starts fails on seed 4 of 10 and on 18 of 400 more (open) | sign-off `bench`, `make check-reset-start` |
-| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each (snapshot of commit `38bd300`) | `make bench-final` |
+| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each (layout of commit `38bd300`; not run on `de0be0f`) | `make bench-final` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | passes at both levels | sign-off `mutants` |
+| mutants caught | 29 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile whole run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile whole run |
 | setup slack at SS, top | 0 | -305.4 ps (open; -583.7 on the layout of `38bd300`) | sign-off `slack` |
