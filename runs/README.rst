@@ -260,3 +260,15 @@ The record of each run is in the file that the last column names.
      -
      -
      - top_grid.rst
+
+   * - top, live set's gate split along the strip (trial, not landed)
+     - de0be0f with the split
+     - top
+     - route
+     - -313.6 (flow report)
+     - -75,472 (flow report)
+     - -39.1 (SS), -50.6 (FF)
+     - 0
+     - 6,030 markers (route stage)
+     - not read
+     - top_ports_and_repair.rst

@@ -113,8 +113,8 @@ Setup improved by 278 ps, mostly because the ECO stage no longer adds cells and
 reroutes thousands of nets in the north strip, and the router markers fell. Hold got
 worse. After the tree the repair found its rows packed where 1,040 fixes wanted cells
 (RSZ-9481) and inserted 1,083 delay cells, against 3,329 on run F, which had the same
-placement settings and the old grid; the denser grid is the likely cause, not yet
-traced. The ECO stage's routed repair does nothing while the route has over 4,000
+placement settings and the old grid. The trial below points at the late gated branch
+of the live set rather than the grid. The ECO stage's routed repair does nothing while the route has over 4,000
 markers. The worst hold path runs from pass-through stage 2 into the scan input of
 ``live_taps[319]``, whose clock arrives 219 ps after stage 2's: the live set is
 clocked through its own gate on a late branch.
@@ -129,3 +129,32 @@ and hold -14.8 ps at FF, and the scan shift passes through all 62 chains of the 
 netlists.
 
 Not checked on this layout: the sign-off's routing, drc and lvs checks.
+
+Trial: the live set's gate split along the strip
+------------------------------------------------
+
+The live tap registers hang on one clock gate and reach their clock 160 ps after the
+mean. In a trial that did not land, the clock tree stage cut each gate of the top into
+copies of at most 120 registers, banded along the longer side of their spread (along
+the strip at the top, across the height in the tile, as before). It ran on the
+placement of run G, in a working copy, and was stopped after the route stage:
+
+================================ ==================== ====================
+figure                           run G                trial
+================================ ==================== ====================
+gate copies                      0                    10
+hold cells after the tree        1,083                3,961 (856 moved)
+tree setup / hold, SS            -121.3 / -72.7 ps    -197.5 / +2.7 ps
+tree hold, FF                    -55.9 ps             -12.3 ps
+global routes setup / hold       -479.1 / -209.0 ps   -421.9 / -53.1 ps
+route stage setup, SS            -302.9 ps            -313.6 ps
+route stage hold, SS / FF        -157.1 / -143.1 ps   -39.1 / -50.6 ps
+route stage hold TNS, SS         -75,917 ps           -121 ps
+router markers after the route   4,076                6,030
+================================ ==================== ====================
+
+The split cures most of the hold misses, so the packed rows of run G came from the
+late gated branch more than from the grid: with the live set clocked near the mean,
+hold repair no longer needs thousands of cells in the crowded strips. It costs some
+setup after the tree and more router markers. Neither the ECO stage nor any sign-off
+check ran on it.
