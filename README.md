@@ -92,7 +92,8 @@ Open, each in `signoff/pending` with its figure and cause:
   ports (1,083 delay cells against 3,329 on the run before the denser grid), and the
   ECO stage's repair refuses a route with 4,141 markers, so hold is worse than before.
   The live tap registers are clocked 219 ps after pass-through stage 2, which feeds
-  their scan inputs.
+  their scan inputs. A trial that splits their clock gate along the strip took hold at
+  the route stage to -39.1 ps (SS) for more router markers (6,030); it has not landed.
 - Top routing: 4,076 router markers after the route stage, most in the north strip and
   at the tiles' north pins; shorts among them (253 in the GDS of the layout before).
   A second router pass and a repair on the global routes both made the count worse.
