@@ -132,7 +132,7 @@ took that to 8.8, and a middle pair of 2.0 um in place of 1.6 gained another 0.1
 Not checked
 -----------
 
-The rebuilt grid was not routed. Its straps overlap the snapshot's signal wires, so the
+The rebuilt grid was not routed. Its straps overlap the signal wires of the layout of commit 38bd300, so the
 router's and the deck's checks say nothing yet, and the M5 tracks that the straps take
 in the north strip must be confirmed by the next route. pdngen removed four VSS stacks
 from M5 to M8 at the die's east edge (x = 306.23 um). The analysis stands in for
