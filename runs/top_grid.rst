@@ -132,7 +132,7 @@ took that to 8.8, and a middle pair of 2.0 um in place of 1.6 gained another 0.1
 Not checked
 -----------
 
-The rebuilt grid was not routed. Its straps overlap the signal wires of the layout of commit 38bd300, so the
+The rebuilt grid was not routed in this analysis. The layout of commit de0be0f has since been built and routed with it, and there the sign-off's drop analysis reads 1.12% on VDD and 0.81% on VSS, with 4,076 router markers left after the route stage (5,226 on the layout of commit 38bd300); its drc check has not run on that layout. Its straps overlap the signal wires of the layout of commit 38bd300, so the
 router's and the deck's checks say nothing yet, and the M5 tracks that the straps take
 in the north strip must be confirmed by the next route. pdngen removed four VSS stacks
 from M5 to M8 at the die's east edge (x = 306.23 um). The analysis stands in for
