@@ -285,15 +285,17 @@ include equiv.mk
 # Sign-off: both levels from their sources to GDS and the hand-off views, the
 # sign-off command in full on each, and the project's own checks of the final
 # layouts. Every part runs, and the target fails where one of them failed.
-# RECORD=--record renews runs/signoff.csv from the runs.
+# RECORD=--record renews runs/signoff.csv from the runs, and RELEASE=--release
+# applies the release bars, under which an open item fails.
 SIGNOFF_RUN_JOBS ?= 6
 RECORD ?=
+RELEASE ?=
 
 .PHONY: signoff
 signoff: flow handoff
 	@status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) $(RECORD) --out $(BUILD)/signoff/$$level \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_RUN_JOBS) $(RECORD) $(RELEASE) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff_$$level.log 2>&1 || status=1; tail -1 $(BUILD)/signoff_$$level.log; \
 	done; \
 	$(MAKE) own-checks-final || status=1; \

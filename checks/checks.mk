@@ -188,9 +188,13 @@ check-flat-final: $(OWN)/xtc_top/final.v $(OWN)/xtc_tile/final.v
 	  FLAT_SPEF=$(FLOW_OUT)/xtc_top/final.spef \
 	  FLAT_BLOCK_SPEF="u_tile* $(FLOW_OUT)/xtc_tile/final.spef",$(OWN)/flat_final)
 
-# every own check of the final layouts, failing if any fails once all have run
+# every own check of the final layouts and the exit criteria's checks of the
+# hand-off (views, exceptions, the bench on the final netlists, equivalence of
+# the last netlists, resets from random starts), failing if any fails once all
+# have run
 own-checks-final:
 	@status=0; for check in check-route-tile check-route-top check-scan-final check-reset-x check-slvt-final \
-	  check-skew-final check-flat-final; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	  check-skew-final check-flat-final check-views check-exceptions bench-final equiv-tile equiv-top \
+	  check-reset-start; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; test $$status = 0
 
