@@ -198,3 +198,24 @@ own-checks-final:
 	  check-reset-start; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; test $$status = 0
 
+
+# Track budget of the top's strips, channels and tile row on its routed layout,
+# with the router's markers counted by region where the report is there
+DEF ?= $(BUILD)/xtc_top/final.def
+TRACK_TILE_LEF ?= $(BUILD)/xtc_tile/xtc_tile.lef
+TRACK_MARKERS ?= $(BUILD)/xtc_top/route_drc.rpt
+TRACK_BUDGET = python3 checks/track_budget.py --tech-lef $(TECH_LEF)
+
+.PHONY: track-budget track-budget-bad
+track-budget: $(TOP_SRAM_LEFS)
+	$(TRACK_BUDGET) --def $(DEF) --tile-lef $(TRACK_TILE_LEF) $(addprefix --sram-lef ,$(TOP_SRAM_LEFS)) \
+	  $(if $(wildcard $(TRACK_MARKERS)),--markers $(TRACK_MARKERS))
+
+# Nets over the tracks of a channel must fail with exit 1, and a DEF without
+# supply shapes with exit 2 (never as an empty budget).
+TRACK_BAD = tests/cases/track_budget_bad
+track-budget-bad:
+	$(TRACK_BUDGET) --def $(TRACK_BAD)/over.def --tile-lef $(TRACK_BAD)/tile.lef \
+	  --sram-lef $(TRACK_BAD)/sram.lef --fail-over 1.0; test $$? = 1
+	$(TRACK_BUDGET) --def $(TRACK_BAD)/no_supply.def --tile-lef $(TRACK_BAD)/tile.lef \
+	  --sram-lef $(TRACK_BAD)/sram.lef; test $$? = 2
