@@ -25,6 +25,7 @@ FUNCTION = [
     ("skew_check_fails", "make check-skew-bad"),
     ("flat_check_fails", "make check-flat-bad"),
     ("views_check_fails", "make check-views-bad"),
+    ("track_budget_check_fails", "make track-budget-bad"),
 ]
 
 # layout lane: both levels through detailed routing and the ECO stage to their
