@@ -219,3 +219,8 @@ track-budget-bad:
 	  --sram-lef $(TRACK_BAD)/sram.lef --fail-over 1.0; test $$? = 1
 	$(TRACK_BUDGET) --def $(TRACK_BAD)/no_supply.def --tile-lef $(TRACK_BAD)/tile.lef \
 	  --sram-lef $(TRACK_BAD)/sram.lef; test $$? = 2
+
+# bit order of the sample and result buses at the die's edges and the tiles
+.PHONY: pin-order
+pin-order:
+	python3 checks/pin_order.py --def $(DEF) --tile-lef $(TRACK_TILE_LEF)
