@@ -16,6 +16,20 @@ SAMPLE_BITS = 16
 PHASE_BITS = SUBCARRIERS * SAMPLE_BITS
 
 
+def word_bit(phase, subcarrier, bit):
+    """Bit of in_data or out_data: subcarrier s of phase p is word 8s + p."""
+    return SAMPLE_BITS * (PHASES * subcarrier + phase) + bit
+
+
+def phase_bit(phase, subcarrier, bit):
+    return PHASE_BITS * phase + SAMPLE_BITS * subcarrier + bit
+
+
+def bits():
+    return [(phase, subcarrier, bit) for phase in range(PHASES) for subcarrier in range(SUBCARRIERS)
+            for bit in range(SAMPLE_BITS)]
+
+
 def bus(pins, name):
     found = {}
     for pin, place in pins.items():
@@ -100,29 +114,35 @@ def main():
                             ("out_data, east edge, y", out_data)):
         print("%s: %s out of bit order" % (name, share(inversions([positions[b] for b in sorted(positions)]))))
 
-    # routes of every tile's samples from the west pins and results to the east pins
-    all_samples, all_results = [], []
-    for index, (tile_x, name) in enumerate(tiles):
-        samples = []
-        for tap in range(TAPS):
-            phase = (index - tap) % PHASES
-            for subcarrier in range(SUBCARRIERS):
-                for bit in range(SAMPLE_BITS):
-                    source = SAMPLE_BITS * (PHASES * subcarrier + phase) + bit
-                    pin = PHASE_BITS * tap + SAMPLE_BITS * subcarrier + bit
-                    samples.append((in_data[source], tile_x + x_data[pin][0]))
-        results = []
-        for subcarrier in range(SUBCARRIERS):
-            for bit in range(SAMPLE_BITS):
-                target = SAMPLE_BITS * (PHASES * subcarrier + index) + bit
-                pin = SAMPLE_BITS * subcarrier + bit
-                results.append((out_data[target], tile_x + y_data[pin][0]))
-        print("%s: samples cross in %s, results in %s" % (name, share(crossings(samples, -1)),
-                                                          share(crossings(results, 1))))
-        all_samples += samples
-        all_results += results
-    print("all tiles: samples cross in %s, results in %s" % (share(crossings(all_samples, -1)),
-                                                             share(crossings(all_results, 1))))
+    # routes of every tile's samples from the west pins and results to the east pins, as
+    # placed, and with the pins in phase-major order (the west pins' phases rising to the
+    # north, the east pins' falling, the tile's slices with the oldest phase at the west)
+    placed = (in_data, out_data, lambda tile_x, pin: tile_x + x_data[pin][0],
+              lambda tile_x, pin: tile_x + y_data[pin][0])
+    phase_major = ({word_bit(phase, subcarrier, bit): phase_bit(phase, subcarrier, bit)
+                    for phase, subcarrier, bit in bits()},
+                   {word_bit(phase, subcarrier, bit): -phase_bit(phase, subcarrier, bit)
+                    for phase, subcarrier, bit in bits()},
+                   lambda tile_x, pin: tile_x + PHASE_BITS * (TAPS - 1 - pin // PHASE_BITS) + pin % PHASE_BITS,
+                   lambda tile_x, pin: tile_x + pin)
+    for title, (west, east, sample_x, result_x) in (("as placed", placed), ("phase-major", phase_major)):
+        all_samples, all_results = [], []
+        for index, (tile_x, name) in enumerate(tiles):
+            samples = []
+            for tap in range(TAPS):
+                phase = (index - tap) % PHASES
+                for subcarrier in range(SUBCARRIERS):
+                    for bit in range(SAMPLE_BITS):
+                        pin = PHASE_BITS * tap + SAMPLE_BITS * subcarrier + bit
+                        samples.append((west[word_bit(phase, subcarrier, bit)], sample_x(tile_x, pin)))
+            results = [(east[word_bit(index, subcarrier, bit)], result_x(tile_x, SAMPLE_BITS * subcarrier + bit))
+                       for subcarrier in range(SUBCARRIERS) for bit in range(SAMPLE_BITS)]
+            print("%s, %s: samples cross in %s, results in %s" % (
+                title, name, share(crossings(samples, -1)), share(crossings(results, 1))))
+            all_samples += samples
+            all_results += results
+        print("%s, all tiles: samples cross in %s, results in %s" % (
+            title, share(crossings(all_samples, -1)), share(crossings(all_results, 1))))
     return 0
 
 
