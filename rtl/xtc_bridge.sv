@@ -85,7 +85,11 @@ module xtc_bridge (
         WAITING,
         ACKNOWLEDGED,
         CANCELLING: begin
-          if (seen_cfg) begin
+          // A level that is already low has nothing left to cancel. Only
+          // power-up leaves these states with the level low, and the clk
+          // side would then never raise seen. CLOSING holds the level low
+          // for the same reason.
+          if (seen_cfg || !request_level) begin
             request_level <= 1'b0;
             state         <= CLOSING;
           end else begin
@@ -93,6 +97,7 @@ module xtc_bridge (
           end
         end
         CLOSING: begin
+          request_level <= 1'b0;
           if (!seen_cfg && !acknowledge_cfg) begin
             state <= IDLE;
           end
@@ -130,12 +135,13 @@ module xtc_bridge (
           end
         end
         CANCELLING: begin
-          if (seen_cfg) begin
+          if (seen_cfg || !request_level) begin
             request_level <= 1'b0;
             state         <= CLOSING;
           end
         end
         CLOSING: begin
+          request_level <= 1'b0;
           if (!seen_cfg && !acknowledge_cfg) begin
             ack_q   <= 1'b0;
             rdata_q <= '0;

@@ -51,6 +51,34 @@ four seeds pass and stay registered. ``make check-reset-start`` fails on seed 4,
 ``signoff/pending`` lists as ``reset_start/seed4``, so the check runs in CI as a listed
 miss: it fails on any seed that fails unlisted, and on a listed seed that passes.
 
+The bridge's power-up states
+----------------------------
+
+A second waveform, of seed 95 in the project's simulator, showed one more state that no
+reset leaves: CLOSING with the request level high. CLOSING waits for both levels from
+the ``clk`` side to fall, which never happens while the level stays high. The bridge now
+drops the level in CLOSING, and in reset leaves WAITING, ACKNOWLEDGED and CANCELLING
+for CLOSING when the level is already low. No transfer reaches any of these states with
+the level in the other value, so the change acts only on power-up states, and the
+interface specification's outcomes of a reset in each cycle of a transfer stay as they
+were. With it the sign-off command's function checks pass at the top (``make function-top``: bench, mutants and coverage), and so do the ten seeds of ``make check-reset-start``.
+
+reset_start from seeds 1 to 404 in the project's simulator, before and after:
+
+==================================================== ============ =========================
+first mismatch                                       before       after
+==================================================== ============ =========================
+``cfg cycle 16 reg_ack: expected 1, got 0``          18 seeds     none
+``cfg cycle 26 reg_rdata: expected 0, got 10000``    238          none
+``clk cycle 590 out_data word 24``                   62           62
+==================================================== ============ =========================
+
+Seeds 4, 95, 98, 113, 128, 129, 141, 186, 189, 195, 210, 216, 254, 270, 276, 359, 382
+and 397 failed the first way before. Seed 62 is the second fault, the register file's
+power-up decodes, which stays open (``decode_power_up_xtc_top`` in ``signoff/pending``).
+Seed 4, which failed before, is one of the ten seeds of ``make check-reset-start`` in CI,
+so a return of the fault fails it. The pending row ``reset_start/seed4`` is removed.
+
 Gapped valid and swap on both final netlists
 --------------------------------------------
 
