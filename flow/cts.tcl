@@ -56,9 +56,21 @@ foreach gate [$block getInsts] {
     continue
   }
   set output [$gate findITerm GCLK]
-  set sinks [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
-  }}} [lsearch -all -inline -not [[$output getNet] getITerms] $output]]
+  # bands across the longer side of the registers' spread
+  set sinks [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    lappend xs $sink_x
+    lappend ys $sink_y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sinks [lsort -command [list apply {{axis a b} {
+    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+  }} $axis] $sinks]
   set bands [expr {int(ceil(double([llength $sinks]) / $clock_gate_sinks))}]
   if {$bands < 2} {
     continue

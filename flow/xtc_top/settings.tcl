@@ -172,7 +172,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_
 # skew limit of 50 and the top's clock gates left whole gave the shortest.
 set cts_max_skew 50
 set clock_wire_layers {M6 M7}
-set clock_gate_sinks 100000
+set clock_gate_sinks 120
 
 # The tiles' clock pins are driven from a branch of their own at the clock
 # port, and the register tree waits behind buffers until the tiles' insides
