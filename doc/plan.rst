@@ -238,7 +238,13 @@ The tile keeps 724 rows (195.48 um), and the width follows from the area: 29.70 
 5,806 um2. Placed it reads 68.9%, and with the clock tree, hold buffers and the ECO
 71.4%.
 
-At the top, the tile row takes 8 x 29.70 um plus seven channels of 2.16 um, 252.7 um.
+At the top, the tile row takes 8 x 29.70 um plus seven channels of 2.268 um, 253.5 um.
+The tiles stand 31.968 um apart, a multiple of 0.432 um, which is the least common
+multiple of the site (54 nm) and of the M3 (36 nm) and M5 (48 nm) pitches. Every tile
+then meets the top's M3 and M5 tracks as the first one does. At the narrowest pitch of
+31.86 um, which the floorplan used before, tiles 1 to 3 and 5 to 7 stood 12, 24 or 36
+nm off the top's M5 tracks, and the router's drops to their M5 tap pins left about
+1,400 markers along the south channel, against some 30 at each of tiles 0 and 4.
 The SRAM columns with their lane and halos add about 42 um to the east. The top's own
 cells (about 4,300 um2 placed) at 62% need about 7,000 um2 of rows, which the north and
 south strips and the east region give. The top's floorplan then comes to 306.84 x

@@ -95,7 +95,9 @@ proc outline {strip_rows} {
   set core_width [expr {round($aspect_ratio * ($core_height + 2 * $margin)) - 2 * $margin}]
   set tile_x [snap [expr {$margin + $halo}] $grid]
   set room [expr {$core_width - ($tile_x - $margin) - $tile_width - 4 * $halo - 2 * $sram_width - $lane}]
-  set pitch [expr {max($tile_width + 2 * $halo, ($room / 7 / $grid) * $grid)}]
+  # the narrowest pitch is also on the grid, or every tile but the first and
+  # the fifth meets the top's M5 tracks off their own
+  set pitch [expr {max([snap [expr {$tile_width + 2 * $halo}] $grid], ($room / 7 / $grid) * $grid)}]
   set west_x [snap [expr {$tile_x + 7 * $pitch + $tile_width + 2 * $halo}] $grid]
   set east_x [expr {$west_x + $sram_width + $lane}]
   set core_width [expr {$east_x + $sram_width - $margin}]
