@@ -94,9 +94,13 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call run,$(@D)/synth.log,$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS))
 	@sed -n '2,5p;/^slvt/p' $(@D)/synth.rpt
 
-$(BUILD)/xtc_top/%.lef: $(PLATFORM_LEF)/%.lef flow/open_pins.py
+# The SRAMs' M4 pins are 24 nm squares at the macro's edge, 48 nm from the
+# obstruction once opened by one pitch, inside the end-of-line keep-out of a
+# wire that ends on them; their holes reach three pitches further in.
+SRAM_PIN_HOLE_ALONG := 3
+$(BUILD)/xtc_top/%.lef: $(PLATFORM_LEF)/%.lef flow/open_pins.py Makefile
 	@mkdir -p $(@D)
-	python3 flow/open_pins.py $(TECH_LEF) $< $@
+	python3 flow/open_pins.py --along $(SRAM_PIN_HOLE_ALONG) $(TECH_LEF) $< $@
 
 # floorplan, scan swap, taps, pins and supply grid
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),floorplan,$(BUILD)/$(l)/synth.v constraints/$(l).func.sdc \

@@ -5,11 +5,30 @@ the level above then finds no access to them (DRT-0073), nor room for the supply
 vias onto the straps. Each pin shape, grown by one pitch of its layer, is taken
 out of the obstruction on its layer.
 
-    python3 flow/open_pins.py TECH.lef BLOCK_IN.lef BLOCK_OUT.lef
+With --along N, each hole grows by N pitches more along its layer's direction,
+so that a wire that ends on a pin at the block's edge keeps its end-of-line
+keep-out (one pitch to each side and ahead of the end) clear of the
+obstruction behind the pin.
+
+    python3 flow/open_pins.py [--along N] TECH.lef BLOCK_IN.lef BLOCK_OUT.lef
 """
 
 import re
 import sys
+
+
+def layer_directions(tech_path):
+    directions = {}
+    layer = None
+    for line in open(tech_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif len(words) >= 2 and words[0] == "DIRECTION" and layer:
+            directions[layer] = words[1]
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+    return directions
 
 
 def layer_pitches(tech_path):
@@ -59,8 +78,9 @@ def subtract(box, holes):
     return merged
 
 
-def main(tech_path, in_path, out_path):
+def main(tech_path, in_path, out_path, along=0.0):
     pitches = layer_pitches(tech_path)
+    directions = layer_directions(tech_path)
     lines = open(in_path).read().split("\n")
 
     # pin shapes by layer
@@ -101,7 +121,12 @@ def main(tech_path, in_path, out_path):
             match = RECT.match(line)
             if match:
                 grow = pitches.get(layer, 0.0)
-                holes = [(x1 - grow, y1 - grow, x2 + grow, y2 + grow) for x1, y1, x2, y2 in pins[layer]]
+                grow_x = grow_y = grow
+                if directions.get(layer) == "HORIZONTAL":
+                    grow_x += along * grow
+                elif directions.get(layer) == "VERTICAL":
+                    grow_y += along * grow
+                holes = [(x1 - grow_x, y1 - grow_y, x2 + grow_x, y2 + grow_y) for x1, y1, x2, y2 in pins[layer]]
                 indent = line[:len(line) - len(line.lstrip())]
                 for piece in subtract(tuple(float(value) for value in match.groups()), holes):
                     out.append("%sRECT  %.3f %.3f %.3f %.3f ;" % ((indent,) + piece))
@@ -114,4 +139,11 @@ def main(tech_path, in_path, out_path):
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:4])
+    arguments = sys.argv[1:]
+    along = 0.0
+    if arguments[:1] == ["--along"]:
+        along = float(arguments[1])
+        arguments = arguments[2:]
+    if len(arguments) != 3:
+        sys.exit(__doc__)
+    main(*arguments, along=along)
