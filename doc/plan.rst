@@ -178,7 +178,13 @@ The eight tiles stand in one row across the middle of the die, ``u_tile0`` at th
 Input phase ``p`` reaches tiles ``p`` to ``p + 2`` (at T = 3), which are neighbours.
 The top's cells go in a north strip and a south strip across the full width and in an
 east region, which holds the SRAMs in two columns of four with the tap bank on top. The
-west column is flipped (MY) so that both columns face the lane between them. There is no
+west column is flipped (MY) so that both columns face the lane between them. The SRAMs'
+signal pins are 24 nm squares on M4 at the macro's edge, 0.144 um apart, and their
+abstract obstructs M4 right up to them. The top reads copies of the abstracts in which
+the obstruction is cut back by one pitch beside each pin and by four pitches into the
+macro, because a wire that ends on a pin needs its end-of-line keep-out (48 nm ahead
+and to each side) clear of metal. With one pitch into the macro, about 1,400 of the
+route's markers stood at these pins. There is no
 narrow column of cells anywhere, because rows shorter than 14 um beside a macro get no
 well taps from the stock command.
 
