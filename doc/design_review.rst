@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it. Each fault below was shown with a failing case, and the plan
 carries its fix. A second reading of the plan added R1 to R3, and the first layouts
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
-of the sample and result pins to the west and east edges; R7 is not fixed yet.
+of the sample and result pins to the west and east edges; R7 is not fixed yet. R11 to
+R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins,
+and the plan does not yet carry what they call for.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,73 @@ of the sample and result pins to the west and east edges; R7 is not fixed yet.
      - Give one value in both documents. The build is T = 3 (``TAPS`` in the package),
        so the plan's line was corrected, and its examples now name T = 3.
      - run registers (ID read against the model)
+   * - R11
+     - The SRAMs' M4 supply pins are stripes 0.096 um tall, one every 0.384 um, that start
+       48 nm from the pin edge. A wire that ends on a signal pin on a stripe's track or
+       the next one has the stripe's end 24 nm ahead, inside its keep-out and closer than
+       the 72 nm that the kit asks of a wide shape. That is 69 of the 139 signal pins of
+       ``fakeram_256x64`` and 70 of the 138 of ``fakeram7_128x64``, and a stripe is a pin,
+       which no hole takes out. The pins of ``fakeram_256x64`` also stand 0.288 um apart,
+       not 0.144 um, so the obstruction left between two holes is 0.168 um tall. The kit
+       measures obstructions at their drawn width (``USEMINSPACING OBS OFF``), and a wire
+       on such a pin needs 72 nm beside it, where the hole leaves 48 nm.
+     - medium
+     - Cut the holes two pitches beside the pins of ``fakeram_256x64``. The tap bank's
+       pins are too close for that, but the 24 nm left between its holes is a narrow
+       shape and 48 nm is enough there. The plan must give both pin spacings and say
+       that the pins beside a supply stripe keep their markers, because the stripe is the
+       macro's own metal. Not fixed yet, and the top has not been routed since the change.
+     - route check on the next route of the top, with the markers at the SRAM pins
+       counted by the shape they face
+   * - R12
+     - The holes now say that each pin's M4 track is free of the macro's metal for
+       0.216 um in from the edge. The router can put the pin's own net there (a line end,
+       a patch for the minimum area, or a via down from M5, which the abstract leaves open
+       over the macros). The platform ships no layout of these SRAMs, so the merged GDS
+       holds them as empty cells, and neither the design rule check nor LVS of the top
+       can see a clash with the macro's real metal. The Views section of the Integration
+       notes says that the SRAMs' layouts are merged.
+     - medium
+     - The plan must state that the SRAMs have no layout and that the holes are an
+       assumption about the macro, which an SRAM that replaces them must meet. The route
+       check should count the top's M4 shapes more than 24 nm inside an SRAM's outline.
+       With none, the deeper hole only relaxes the keep-out and never places metal. Not
+       fixed yet.
+     - none yet (the route check has no such count)
+   * - R13
+     - The tile row grows by 7 x 0.108 = 0.756 um, but the west SRAM column snaps to the
+       0.432 um grid too and moves from 256.608 to 257.472 um. The die therefore grows by
+       0.864 um to 307.71 um, and a gap of 0.108 um without rows opens east of the halo of
+       ``u_tile7``. The plan still gives the die as 306.84 x 210.33 um, a figure from
+       before the routing channels (the floorplan log reads 306.84 x 222.21 um).
+     - low
+     - None needed for the limits. The channels are 2.268 um against at most 12 um, the
+       die is 307.71 x 222.21 um (68,375 um2 against the goal of 71,000), the aspect goes
+       from 1.381 to 1.385, and the strips gain about 9 um2 of rows, which their sizing
+       for 62% takes up. The plan's die figure is still to be corrected.
+     - floorplan check (channels and utilization) and the die area goal of the sign-off
+   * - R14
+     - Every tile meets the top's tracks as the first one does only if ``u_tile0`` does.
+       Both levels take the kit's track offsets from their own die origin (9 nm on M3,
+       12 nm on M5), so each tile's x must be a multiple of 0.144 um. A tile flipped about
+       its y axis would put its M5 pins 12 nm off, because 29.70 um is 618.75 M5 pitches.
+       The pitch is also 499.5 M7 pitches, so the tiles alternate against the M7 tracks,
+       and the tile's y need not fall on the M4 or M6 grid.
+     - low
+     - None needed. ``u_tile0`` stands at 1.728 um, on the grid, and every tile is placed
+       unflipped. The tile has no pin or shape on M6 or M7, and its pins stand on M3 and
+       M5 only and are 0.8 um long, so each spans several M4 and M6 tracks wherever the
+       tile stands. The plan should add the first two conditions.
+     - route check (markers at the tiles' south pins, about 30 a tile as at tiles 0 and 4
+       before the change)
+   * - R15
+     - The plan gives the south channel about 64 tracks a micron on M2, M4 and M6,
+       counting M2 at its 36 nm pitch. The kit's M2 has seven tracks in each 0.27 um row,
+       25.9 a micron, so the three layers give 62.4 and the 480 trunks fill 7.7 um of the
+       10.8 um (71%, not 69%). The wider channels change no other figure. They add two M5
+       and three M3 tracks between neighbouring tiles, and the 619 M5 tracks over a tile's
+       width stay as they were. The plan has no track budget yet (R7).
+     - low
+     - Count M2 by the kit's tracks in the channel's figures. The channel still has room
+       for the trunks. Not fixed yet.
+     - global route of the top (overflow along the south channel)
