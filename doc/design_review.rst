@@ -5,9 +5,8 @@ The plan was reviewed against the requirements before design work began, by work
 concrete cases through it. Each fault below was shown with a failing case, and the plan
 carries its fix. A second reading of the plan added R1 to R3, and the first layouts
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
-of the sample and result pins to the west and east edges; R7 is not fixed yet. R11 to
-R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins,
-and the plan does not yet carry what they call for.
+of the sample and result pins to the west and east edges. R11 to
+R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins.
 
 .. list-table::
    :header-rows: 1
@@ -155,11 +154,14 @@ and the plan does not yet carry what they call for.
        the pass-through). ``R_in`` to ``D`` then runs about 270 um without buffers and
        gets its own timing check, like the pass-through. The alternative is a north
        channel of about 13 um (14.5 um at T = 3) at the south channel's fill of 69%. The
-       plan must also record where the pins now stand. Not fixed yet: the router takes
-       many of these nets over the tile row on M6 and M7 already, and the track budget
-       of the strips and channels is still to be written.
-     - route check (4,076 markers on the layout of commit de0be0f, most in the north
-       strip and at the tiles' north pins)
+       plan must also record where the pins now stand. The router took about half of
+       these trunks over the tile row on M6 (415 nets on 3,054 tracks at this cut), and
+       the track budget in the plan counts 208 nets on the north channel's 270
+       horizontal tracks there (0.77), so the channel stays at 4.32 um and the trunks
+       stay with the router.
+     - track budget (``make track-budget``, layout of commit de0be0f) and route check
+       (37 markers at the tiles' north edges and 178 in the north strip and channel on
+       the layout of commit 1cb319c)
    * - R8
      - A strap pair takes 8 of the 40.5 M5 tracks in a 1.944 um pitch only for straps
        narrower than the tiles' 0.12 um. A pair of 0.12 um straps takes 12 tracks by the
@@ -218,8 +220,8 @@ and the plan does not yet carry what they call for.
      - The plan must state that the SRAMs have no layout and that the holes are an
        assumption about the macro, which an SRAM that replaces them must meet. The route
        check should count the top's M4 shapes more than 24 nm inside an SRAM's outline.
-       With none, the deeper hole only relaxes the keep-out and never places metal. Not
-       fixed yet.
+       With none, the deeper hole only relaxes the keep-out and never places metal. The
+       plan and the integration notes now say it; the count is not written yet.
      - none yet (the route check has no such count)
    * - R13
      - The tile row grows by 7 x 0.108 = 0.756 um, but the west SRAM column snaps to the
@@ -231,7 +233,7 @@ and the plan does not yet carry what they call for.
      - None needed for the limits. The channels are 2.268 um against at most 12 um, the
        die is 307.71 x 222.21 um (68,375 um2 against the goal of 71,000), the aspect goes
        from 1.381 to 1.385, and the strips gain about 9 um2 of rows, which their sizing
-       for 62% takes up. The plan's die figure is still to be corrected.
+       for 62% takes up. The plan now gives the die of 307.71 x 222.21 um.
      - floorplan check (channels and utilization) and the die area goal of the sign-off
    * - R14
      - Every tile meets the top's tracks as the first one does only if ``u_tile0`` does.
@@ -244,7 +246,7 @@ and the plan does not yet carry what they call for.
      - None needed. ``u_tile0`` stands at 1.728 um, on the grid, and every tile is placed
        unflipped. The tile has no pin or shape on M6 or M7, and its pins stand on M3 and
        M5 only and are 0.8 um long, so each spans several M4 and M6 tracks wherever the
-       tile stands. The plan should add the first two conditions.
+       tile stands. The plan now states the first two conditions.
      - route check (markers at the tiles' south pins, about 30 a tile as at tiles 0 and 4
        before the change)
    * - R15
@@ -253,8 +255,8 @@ and the plan does not yet carry what they call for.
        25.9 a micron, so the three layers give 62.4 and the 480 trunks fill 7.7 um of the
        10.8 um (71%, not 69%). The wider channels change no other figure. They add two M5
        and three M3 tracks between neighbouring tiles, and the 619 M5 tracks over a tile's
-       width stay as they were. The plan has no track budget yet (R7).
+       width stay as they were.
      - low
-     - Count M2 by the kit's tracks in the channel's figures. The channel still has room
-       for the trunks. Not fixed yet.
+     - Count M2 by the kit's tracks in the channel's figures, as the plan now does. The
+       channel still has room for the trunks.
      - global route of the top (overflow along the south channel)

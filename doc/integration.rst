@@ -168,7 +168,8 @@ Views
 ============================ ============================================================
 view                         what it holds
 ============================ ============================================================
-``LEVEL.gds``                the layout, with the cells', tiles' and SRAMs' layouts merged
+``LEVEL.gds``                the layout, with the cells' and tiles' layouts merged; the
+                             SRAMs are empty cells, since the platform has no layout of them
 ``LEVEL.lef``                the abstract: outline, pins, supply pins on the top supply
                              layer (M9 at the top, M5 at the tile) and obstructions
 ``LEVEL_ss.lib``             timing at SS, 0.63 V and 100 C

@@ -184,7 +184,10 @@ abstract obstructs M4 right up to them. The top reads copies of the abstracts in
 the obstruction is cut back by one pitch beside each pin and by four pitches into the
 macro, because a wire that ends on a pin needs its end-of-line keep-out (48 nm ahead
 and to each side) clear of metal. With one pitch into the macro, about 1,400 of the
-route's markers stood at these pins. There is no
+route's markers stood at these pins. The platform ships no layout of these SRAMs, and
+the GDS holds them as empty cells, so the holes are an assumption about the macros
+that a real SRAM in their place must meet. No design rule check or LVS of the top can
+see metal under them. There is no
 narrow column of cells anywhere, because rows shorter than 14 um beside a macro get no
 well taps from the stock command.
 
@@ -201,8 +204,8 @@ tiles and the strips. A tile has 481 tap pins on its south edge, more than the 4
 tracks of M7 over the tile, so the top can reach them only from below. The pins stand
 on M3 and M5 with a free track beside each, because drops on neighbouring tracks broke
 the end-of-line rules where every M5 track held a pin. The south channel (10.8 um)
-carries the tap bus as 480 horizontal trunks on M2, M4 and M6, about 64 tracks a
-micron, with a drop on M3 or M5 to every pin. The north channel (4.32 um) takes the
+carries the tap bus as 480 horizontal trunks on M2, M4 and M6, about 62 tracks a
+micron (M2 has seven tracks in each 0.27 um row), with a drop on M3 or M5 to every pin. The north channel (4.32 um) takes the
 drops to the sample and result pins.
 
 The sample and result buses cross the north strip and the tiles, the live set runs along
@@ -359,19 +362,22 @@ u_tile7  7           M5 7                        410         M4 11 M5 277 M6 53 
 all      192                                     1525
 =======  ==========  ==========================  ==========  =========================================
 
-The tiles stand 31.86 um apart (the tile's 29.70 um and two halos of 1.08 um), which is
-663.75 M5 pitches of 48 nm. Each step east thus moves a tile by 36 nm against the top's
-M5 tracks, whose first one is at x = 12 nm. The tile's M5 pins meet the top's tracks in
-``u_tile0`` and ``u_tile4``, and stand 36 nm east of a track in ``u_tile1`` and
+On that layout the tiles stood 31.86 um apart (the tile's 29.70 um and two halos of 1.08 um), which is
+663.75 M5 pitches of 48 nm. Each step east thus moved a tile by 36 nm against the top's
+M5 tracks, whose first one is at x = 12 nm. The tile's M5 pins met the top's tracks in
+``u_tile0`` and ``u_tile4``, and stood 36 nm east of a track in ``u_tile1`` and
 ``u_tile5``, 24 nm in ``u_tile2`` and ``u_tile6`` and 12 nm in ``u_tile3`` and
-``u_tile7``. The M3 pitch of 36 nm divides 31.86 um, so every M3 pin is on a track. The
-markers agree: the south edges of ``u_tile0`` and ``u_tile4`` have none, against 119 to
-410 at the other six, most of them on M5. The north edges have 10 or fewer except
+``u_tile7``. The M3 pitch of 36 nm divides 31.86 um, so every M3 pin was on a track. The
+markers agreed: the south edges of ``u_tile0`` and ``u_tile4`` had none, against 119 to
+410 at the other six, most of them on M5. The north edges had 10 or fewer except
 ``u_tile2`` (74) and ``u_tile5`` (86), which the offsets do not explain. The floorplan
-takes the tile pitch as the larger of two values, the tile with its halos and a seventh
-of the room left for the pitches rounded down to the 0.432 um macro grid. Here the first
-wins, and it is off that grid. A pitch of 31.968 um (74 grid steps) would put every
-tile's pins on the top's tracks for 0.76 um more row width.
+took the tile pitch as the larger of two values, the tile with its halos and a seventh
+of the room left for the pitches rounded down to the 0.432 um macro grid. There the first
+won, and it is off that grid. The floorplan now rounds the minimum up as well, so the tiles stand 31.968 um
+apart (74 grid steps) and every tile's pins meet the top's tracks. This holds because
+``u_tile0`` stands on the grid (at 1.728 um) and no tile is flipped. On the
+route of commit 1cb319c the tiles' south edges hold 311 markers, 56 of them on M5
+(run record Tile pitch, split live-set gate and the bridge's power-up states).
 
 The pins are not in bit order. ``make pin-order`` counts the pairs of bits that stand
 out of bit order along an edge (0% for ascending order, 100% for descending). Along the
@@ -412,8 +418,10 @@ nm off the top's M5 tracks, and the router's drops to their M5 tap pins left abo
 1,400 markers along the south channel, against some 30 at each of tiles 0 and 4.
 The SRAM columns with their lane and halos add about 42 um to the east. The top's own
 cells (about 4,300 um2 placed) at 62% need about 7,000 um2 of rows, which the north and
-south strips and the east region give. The top's floorplan then comes to 306.84 x
-210.33 um, 1.46:1 against the planned 1.25:1.
+south strips and the east region give. The top's floorplan then came to 306.84 x
+210.33 um, 1.46:1 against the planned 1.25:1, before the routing channels along the
+tiles' pin edges were added. With them, and with the tile pitch on the grid, it is
+307.71 x 222.21 um (1.385:1, 68,375 um2).
 
 A taller and narrower tile of the same area brings the die back, because the top's
 floorplan takes its width from the tile row and its height from the tile and the
