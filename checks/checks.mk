@@ -120,9 +120,9 @@ reset_start_runs = mkdir -p $(OWN)/reset_start; status=0; for seed in $(1); do \
 check-reset-start:
 	@$(call reset_start_runs,$(RESET_START_SEEDS),$(PENDING))
 
-# The known failing seed with no pending list must fail.
+# A seed that fails on the open decode fault, with no pending list, must fail.
 check-reset-start-bad:
-	@! { $(call reset_start_runs,4,/dev/null); }
+	@! { $(call reset_start_runs,62,/dev/null); }
 
 # SLVT share of the placed cells
 check-slvt-tile:

@@ -272,3 +272,25 @@ The record of each run is in the file that the last column names.
      - 6,030 markers (route stage)
      - not read
      - top_ports_and_repair.rst
+   * - tile pitch on the grid, split live-set gate, bridge fix
+     - 1cb319c
+     - top
+     - final (sign-off)
+     - -368.2
+     - -81,250 (1,640 ends)
+     - -111.4 (SS), -105.8 (FF)
+     - 0
+     - 2,069 markers (route stage), 171 shorts
+     - not read
+     - top_pitch_and_gates.rst
+   * - release 1.0, make signoff from a clean checkout
+     - ff7cc99
+     - tile, top
+     - sign-off (release)
+     - tile +7.7, top RELEASE_TOP_WNS
+     -
+     - tile +8.2
+     - 0
+     - see record
+     - tile 4,109.4
+     - release_1.0.rst
