@@ -12,15 +12,16 @@ register port.
 
 Every figure below is read from the layouts, the views or the constraints. Top figures
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
-``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, the top's
-present layout of record. No layout of the top is signed off (timing, routing and drop are
+``abf077b``, unless a paragraph names the layout of commit ``de0be0f`` or that of
+commit ``1cb319c``, the top's present layout of record. The outline, the pins and the
+supply pins are those of commit ``1cb319c``. No layout of the top is signed off (timing, routing and drop are
 open, as the README lists), so its figures describe the block as it stands, not as it
 will be handed off.
 
 Outline and pins
 ----------------
 
-The block is 306.842 um wide and 222.210 um high (68,183 um2), with its origin at the
+The block is 307.706 um wide and 222.210 um high (68,375 um2), with its origin at the
 lower left corner and every shape of its GDS inside that outline. Signal pins stand on
 M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges.
 Signals route inside the block on M1 to M7, so the chip may route over it on M8 and M9
@@ -32,15 +33,15 @@ pins                          edge  position (um)            layers             
 ============================= ===== ======================== =================== ====================
 ``in_data``, ``in_valid``     west  179.15 to 221.34         M4 (293), M6 (220)  DAC gearbox
 ``out_data``                  east  179.29 to 221.34         M4 (293), M6 (219)  DAC
-``out_valid``                 east  111.18                   M4                  DAC
-``fb_data``, ``fb_valid``     south 276.06 to 297.08         M5 (147), M7 (110)  monitor receiver
-``rx_in``                     north 46.09 to 254.03          M5 (447), M7 (65)   ADC
-``rx_out``                    south 46.09 to 254.03          M5 (447), M7 (65)   receive DSP
-``reg_*``, ``cfg_clk``,       north 269.87 to 283.69         M5 (46), M7 (33)    configuration bus
+``out_valid``                 east  166.67                   M6                  DAC
+``fb_data``, ``fb_valid``     south 277.21 to 298.24         M5 (147), M7 (110)  monitor receiver
+``rx_in``                     north 46.24 to 254.03          M5 (450), M7 (62)   ADC
+``rx_out``                    south 46.24 to 254.03          M5 (450), M7 (62)   receive DSP
+``reg_*``, ``cfg_clk``,       north 269.44 to 284.27         M5 (47), M7 (32)    configuration bus
 ``cfg_rst_n``
-``clk``                       north 148.43                   M7
-``rst_n``                     north 162.59                   M5
-``scan_*``, ``test_mode``     north 0.73 to 45.95            M5 (73), M7 (53)    tester
+``clk``                       north 151.31                   M7
+``rst_n``                     north 163.02                   M7
+``scan_*``, ``test_mode``     north 0.73 to 46.10            M5 (73), M7 (53)    tester
 ============================= ===== ======================== =================== ====================
 
 Bit ``i`` of ``rx_in`` stands directly above bit ``i`` of ``rx_out``, so the receive
@@ -50,17 +51,18 @@ own name on one of its shapes in the GDS.
 Power
 -----
 
-The block has one supply, VDD and VSS. Its supply pins are the M9 straps of its grid, 14
-for each rail, 1.6 um wide and running from y = 0.531 um to y = 221.679 um. The two
-rails alternate every 10.8 um, VSS first at x = 5.14 um and VDD first at x = 15.94 um,
-so each rail repeats every 21.6 um. The chip's grid must connect to every strap of both
-rails.
+The block has one supply, VDD and VSS. Its supply pins are the M9 straps of its grid, 28
+for VDD and 29 for VSS, 1.6 um wide and running from y = 0.531 um to y = 221.679 um.
+Each rail repeats every 10.8 um, the first VSS strap from x = 2.44 um and the first VDD
+strap from x = 7.84 um, so the two rails alternate every 5.4 um. The chip's grid must
+connect to every strap of both rails.
 
 The specification allows 3% static drop on each rail. The block takes 1.5% of it inside
 its pins, and the chip's grid up to the M9 straps takes the other 1.5%. The layout of
 commit ``38bd300`` did not keep its share: it dropped 10.78% on VDD and 12.20% on VSS
 at TT with 261.3 mW, fed at its M9 straps. With the denser grid of the layout of
-commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS. The SRAMs are counted at 3 mW each for the
+commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS, and on that of commit
+``1cb319c`` 1.24% and 1.21%. The SRAMs are counted at 3 mW each for the
 capture macros and 1 mW for the tap bank in that analysis.
 
 Clocks and timing
@@ -97,7 +99,10 @@ leaves between its flops and the block's mean beyond that comes straight off the
 slack of the interface. Inside the block, the port registers should sit within 32 ps of
 their mean. The layout of commit ``38bd300`` missed that (69.2 ps on the sample inputs at
 SS). On the layout of commit ``de0be0f`` every port group keeps within 28.6 ps but for
-two live tap registers (114.2 ps at SS), so the window at those ports is narrower than
+two live tap registers (114.2 ps at SS). On that of commit ``1cb319c`` the group means
+at SS lie between 483.0 ps (``out_data``) and 513.2 ps (``fb_data``), 113.6 ps for
+``cfg_clk``, and three groups stand off their means by up to 57.1 ps (the sign-off's
+clocks check, ``fb_data_q[152]`` at SS), so the window at those ports is narrower than
 the budgets suggest.
 
 The external delays that the block is built for, against the mean arrival at its port
@@ -206,7 +211,8 @@ Each corner is compared with ideal inputs, as the views are written, and with th
 ``38bd300`` and ``abf077b`` are below. On the top's layout of commit ``de0be0f`` the
 outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, and
 with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
-(``in_data[316]`` at SS).
+(``in_data[316]`` at SS). On that of commit ``1cb319c`` they differ by up to 44.9 ps on
+setup and 34.9 ps on hold (``in_data[186]`` at SS), with the LEF and GDS agreeing.
 
 ================================== ================= ==================================
 comparison                         top               tile
