@@ -287,10 +287,10 @@ The record of each run is in the file that the last column names.
      - ff7cc99
      - tile, top
      - sign-off (release)
-     - tile +7.7, top RELEASE_TOP_WNS
+     - tile +7.7, top -305.4
      -
-     - tile +8.2
+     - tile +8.2, top -147.5
      - 0
-     - see record
-     - tile 4,109.4
+     - tile 0; top 196 shorts, drc 12 of 15 rules
+     - tile 4,109.4, top 4,847.8
      - release_1.0.rst

@@ -15,7 +15,7 @@ register port and nine SRAMs around them.
 
 **Status: the tile is signed off; the top is not.** Release 1.0 (tag `v1.0`, commit
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
-sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and RELEASE_TOP_VERDICT
+sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (runs/release_1.0.rst). The top routes to GDS with router markers left and
 its timing not closed. Since the release its layout of record is that of commit `1cb319c`
 (the tile pitch on the routing grid, the live set's clock gate split along the strip,
@@ -107,7 +107,26 @@ fail on the final layouts.
 
 ## Release 1.0
 
-RELEASE_NOTE
+Release 1.0 is commit `ff7cc99`, tagged `v1.0`, built from a clean checkout with
+`make signoff RELEASE=--release` (record: runs/release_1.0.rst).
+
+- Signed off: `xtc_tile`, SIGNOFF PASS with every check under the release bars (setup
+  +7.7 ps, hold +8.2 ps, drc, lvs, ir 1.26%, 18.5 mW). Its GDS, LEF, Liberty at SS, TT
+  and FF, netlist, SPEF and SDC come from `make handoff`.
+- Not signed off: `xtc_top`, SIGNOFF FAIL on routing, drc, lvs, slack, clocks,
+  electrical and record, with the layout of commit `de0be0f`. Setup misses by 305.4 ps
+  and hold by 147.5 ps over 1,293 ends at SS, 196 router shorts stand in the GDS, and
+  the drc check fails 12 of 15 rules: the router's markers at the tiles' south pins, and
+  the top grid's stacked vias from M5 to M8 (M6 pads over 640 nm, 891; M7 and M6 cut
+  arrays, 125) and its rail vias (V1.S.3, 133). Slew is over at 542 pins, the skew
+  across tiles and top is 168.7 ps and two port registers stand 114.2 ps off their mean.
+  The record check fails because `runs/signoff.csv` still holds the figures of the
+  layout of commit `38bd300`.
+- The register port's power-up fault (the bridge could start in a state that no reset
+  leaves) is in this release and fixed after it; the decode fault is still open.
+- The own checks of the release's final layouts pass but for the skew (168.7 ps) and
+  the views (the tile's GDS 23 nm past its outline, and the inputs' differences with
+  the constraints' driver), both listed; `make signoff` therefore ended with exit 2.
 
 ## Layout of the repository
 
