@@ -16,7 +16,7 @@ register port and nine SRAMs around them.
 **Status: the tile is signed off; the top is not.** Release 1.0 (tag `v1.0`, commit
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
-at `xtc_top` (runs/release_1.0.rst). The top routes to GDS with router markers left and
+at `xtc_top` (run record "Release 1.0"). The top routes to GDS with router markers left and
 its timing not closed. Since the release its layout of record is that of commit `1cb319c`
 (the tile pitch on the routing grid, the live set's clock gate split along the strip,
 and the register bridge's power-up states fixed in the RTL; run record "Tile pitch,
@@ -108,7 +108,7 @@ fail on the final layouts.
 ## Release 1.0
 
 Release 1.0 is commit `ff7cc99`, tagged `v1.0`, built from a clean checkout with
-`make signoff RELEASE=--release` (record: runs/release_1.0.rst).
+`make signoff RELEASE=--release` (run record "Release 1.0").
 
 - Signed off: `xtc_tile`, SIGNOFF PASS with every check under the release bars (setup
   +7.7 ps, hold +8.2 ps, drc, lvs, ir 1.26%, 18.5 mW). Its GDS, LEF, Liberty at SS, TT
