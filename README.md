@@ -172,6 +172,9 @@ should survive a new clone.
   `reset_start/seedN`, and its `-bad` twin must fail on seed 62 without the list), and
   `make bench-final` runs gaps and swap on the top's final netlist with the tile's
   final netlist linked (`build/xtc_top/xtc_top.v`, `build/xtc_tile/xtc_tile.v`).
+- `make track-budget` counts the routing tracks of each region and layer of the top
+  against the nets that cross them, on its routed DEF (`DEF=`), and `make pin-order`
+  the bit order of the buses along the edges; both tables stand in the plan.
 - `make cases` writes the vectors again from the model; `make check-cases` checks that
   the committed ones are what the model gives.
 - `make function-top`, `make function-tile` run the sign-off command's function checks
