@@ -205,9 +205,12 @@ R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs'
        pins are too close for that, but the 24 nm left between its holes is a narrow
        shape and 48 nm is enough there. The plan must give both pin spacings and say
        that the pins beside a supply stripe keep their markers, because the stripe is the
-       macro's own metal. Not fixed yet, and the top has not been routed since the change.
-     - route check on the next route of the top, with the markers at the SRAM pins
-       counted by the shape they face
+       macro's own metal. A trial route with holes two pitches across took the 971
+       markers against the obstruction to none, but those against the supply stripes
+       rose from 385 to 1,331, so it did not land. The stripes beside the pins are a
+       fault of the macros' abstracts, listed with the top's router markers.
+     - route stage of the layout of commit 1cb319c and of the trial (run record Tile
+       pitch, split live-set gate and the bridge's power-up states)
    * - R12
      - The holes now say that each pin's M4 track is free of the macro's metal for
        0.216 um in from the edge. The router can put the pin's own net there (a line end,

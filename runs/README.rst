@@ -283,6 +283,17 @@ The record of each run is in the file that the last column names.
      - 2,069 markers (route stage), 171 shorts
      - not read
      - top_pitch_and_gates.rst
+   * - trial: SRAM pin holes two pitches across
+     - 817202e
+     - top
+     - route
+     - -528.5 (flow report)
+     - -95,322 (flow report)
+     - -63.6 (SS), -94.5 (FF)
+     - 0
+     - 2,654 markers (route stage)
+     - not read
+     - top_pitch_and_gates.rst
    * - release 1.0, make signoff from a clean checkout
      - ff7cc99
      - tile, top

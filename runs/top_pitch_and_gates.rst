@@ -83,5 +83,35 @@ ECO stage's repair ran, since the route held fewer than 4,000 markers, but it to
 back all three of its rounds, because the router left over 250,000 more violations
 round each round's changes.
 
-Not run on this layout: the sign-off's drc check and its whole run. The own checks of
-the final layouts ran through ``make own-checks-final`` (results in the README).
+The sign-off's drc check ran on this layout afterwards (``--only drc``, 143 of the
+die's 713 windows). It fails 12 of its 15 rules, as on the release's layout, but the two
+rules of the tiles' south pins are gone (M5.S.1 187 and M5.AUX.3 84 on the release's
+layout, none here). What is left is the top grid's via stacks (M6.W.2 899, V7.M7.EN.1
+89, V6.S.1-2-3 24), its rail vias (V1.S.3 132) and router markers (M4.S.2 24, M5.S.2 26,
+M6.S.2 32, M7.S.2 8, V4 and V5 spacing 30, M2 and M3 corners 3). The whole sign-off run
+has not run on this layout. The own checks of the final layouts ran through
+``make own-checks-final`` (results in the README).
+
+Trial: SRAM pin holes two pitches across
+----------------------------------------
+
+A trial grew the SRAM pin holes by two pitches across each pin as well (branch
+sram_holes), from the same netlist, and was routed to the end of the route stage. It
+did not land:
+
+=============================================== ================ =================
+figure at the route stage                       this layout      trial
+=============================================== ================ =================
+markers                                         2,069            2,654
+SRAM region, against the obstruction            971              0
+SRAM region, against the macros' supply pins    385              1,331
+setup at SS                                     -387.9 ps        -528.5 ps
+hold at SS                                      -109.0 ps        -63.6 ps
+=============================================== ================ =================
+
+The wider holes took every marker against the obstruction away, but the router then
+reached the pins along the M4 supply stripes that start 24 nm from half of the signal
+pins, and the markers against those stripes more than tripled. The rest of the SRAM
+markers lie in the macros' abstracts themselves (R11 of the design review), and the
+placement of the trial differed enough to cost 140 ps of setup. The ECO and the sign-off
+checks did not run on it.
