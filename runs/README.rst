@@ -284,7 +284,7 @@ The record of each run is in the file that the last column names.
      - not read
      - top_pitch_and_gates.rst
    * - trial: SRAM pin holes two pitches across
-     - 817202e
+     - 1cb319c and a change not landed
      - top
      - route
      - -528.5 (flow report)

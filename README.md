@@ -99,8 +99,11 @@ Open, each in `signoff/pending` with its figure and cause:
 - The register file's decodes act on their power-up values when a compute reset ends
   before the configuration reset has acted (seed 62 of reset_start; read from the RTL).
 - The die's aspect (1.385:1); the top's placed and final utilization (64.5% and 69.4%).
-- The top's drc check and whole sign-off run have not run on the layout of commit
-  `1cb319c`; the release run judged the layout of commit `ff7cc99` (see below).
+- The top's drc check fails 12 of 15 rules on the layout of commit `1cb319c`: the grid's
+  stacked vias from the M5 straps to the M8 straps leave M6 pads over 640 nm (899) and
+  break the M7 and M6 cut rules (113), the top's rail vias have no M2 end caps (V1.S.3,
+  132), and the rest are router markers. The whole sign-off run has not run on this
+  layout; the release run judged that of commit `ff7cc99` (see below).
 
 `make signoff` therefore fails: the top's sign-off and the own skew and view checks
 fail on the final layouts.
