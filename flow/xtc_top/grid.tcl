@@ -99,3 +99,177 @@ add_pdn_connect -grid srams -layers [list $strap_layer M8] -cut_pitch $stack_cut
   -max_rows $stack_rows
 
 pdngen
+
+# Edge arrays. The drop analysis draws a tile's current at the middle and the
+# ends of its M5 straps, which are 120 nm wide (3.9 ohm/um). With one
+# eight-row array in the middle of a 2 um M8 strap, the current of a tile's
+# middle ran 1.2 um along M5 to the array, which was half of the drop there.
+# One taller array breaks the deck's 640 nm limit on M6, so the stack gets a
+# copy of its three vias, with pads of its own, at the strap's edge nearer the
+# tile's middle or end. Over the tap bank, copies go to both edges.
+proc edge_arrays {} {
+  global tile_mesh_width tile_mesh_spacing tile_edge_width dense_srams
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round(0.1 * $dbu)}]
+  set tile_reach [expr {round(($tile_mesh_width + $tile_mesh_spacing / 2) * $dbu)}]
+  set edge_reach [expr {round($tile_edge_width * $dbu)}]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set master [[$inst getMaster] getName]
+      if {$master eq "xtc_tile" || $master in $dense_srams} {
+        lappend places [$inst getBBox] [expr {$master eq "xtc_tile"}]
+      }
+    }
+  }
+  set added 0
+  set copied_stacks 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set m8 {}
+    set m5 {}
+    set stacks [dict create]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          set bottom ""
+          set level 99
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < $level} {
+              set level [$layer getRoutingLevel]
+              set bottom [$layer getName]
+            }
+          }
+          if {$bottom in {M5 M6 M7}} {
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            dict lappend stacks "$x $y" [list $bottom $sbox $swire $via]
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "M8"} {
+          lappend m8 $sbox
+        } elseif {[[$sbox getTechLayer] getName] eq "M5"} {
+          lappend m5 $sbox
+        }
+      }
+    }
+    dict for {place stack} $stacks {
+      lassign $place x y
+      if {[llength $stack] != 3} {
+        continue
+      }
+      set wanted 0
+      foreach {box is_tile} $places {
+        if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+          continue
+        }
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {!$is_tile || abs($y - $middle) <= $tile_reach || $y - [$box yMin] <= $edge_reach
+            || [$box yMax] - $y <= $edge_reach} {
+          set wanted 1
+        }
+      }
+      if {!$wanted} {
+        continue
+      }
+      set strap ""
+      foreach sbox $m8 {
+        if {$x >= [$sbox xMin] && $x <= [$sbox xMax] && $y >= [$sbox yMin] && $y <= [$sbox yMax]} {
+          set strap $sbox
+          break
+        }
+      }
+      if {$strap eq ""} {
+        continue
+      }
+      # the pads' height is the M5 to M6 via's
+      set pad 0
+      foreach item $stack {
+        lassign $item bottom sbox
+        if {$bottom eq "M5"} {
+          set pad [expr {[$sbox yMax] - [$sbox yMin]}]
+        }
+      }
+      set centers {}
+      foreach centre [list [expr {[$strap yMin] + $pad / 2}] [expr {[$strap yMax] - $pad / 2}]] {
+        if {abs($centre - $y) < $pad + $gap} {
+          continue
+        }
+        # Over an SRAM, the copy's M5 pad must lie on the level's own M5
+        # strap, which ends at the SRAM's edge; a tile's M5 pins run its
+        # whole height.
+        set on_strap 0
+        foreach sbox $m5 {
+          if {$x >= [$sbox xMin] && $x <= [$sbox xMax] && $centre - $pad / 2 >= [$sbox yMin]
+              && $centre + $pad / 2 <= [$sbox yMax]} {
+            set on_strap 1
+          }
+        }
+        set over_tile 0
+        foreach {box is_tile} $places {
+          if {$is_tile && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            set over_tile 1
+          }
+        }
+        if {!$on_strap && !$over_tile} {
+          continue
+        }
+        # over a tile, only the copy nearer the point where the tile draws
+        set nearest 1
+        foreach {box is_tile} $places {
+          if {!$is_tile || $x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} {
+            continue
+          }
+          set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+          set target [expr {abs($y - $middle) <= $tile_reach ? $middle : ($y - [$box yMin] <= $edge_reach ? [$box yMin] : [$box yMax])}]
+          if {abs($centre - $target) > abs($y - $target)} {
+            set nearest 0
+          }
+        }
+        if {$nearest} {
+          lappend centers $centre
+        }
+      }
+      if {$centers eq ""} {
+        continue
+      }
+      incr copied_stacks
+      foreach item $stack {
+        lassign $item bottom sbox swire via
+        # The copies' M6 and M8 shapes are as tall as the pads: pdngen's M6
+        # to M7 via ends its M6 shape 11 nm short of the M5 to M6 via's,
+        # which the router's rules take as a shape that is not a rectangle
+        # once the pad stands alone.
+        if {$bottom in {M6 M7}} {
+          set name [$via getName]_pad
+          set short [$block findVia $name]
+          if {$short eq "NULL"} {
+            set short [odb::dbVia_create $block $name]
+            set params [$via getViaParams]
+            set rows [$params getNumCutRows]
+            set cuts [expr {$rows * [$params getYCutSize] + ($rows - 1) * [$params getYCutSpacing]}]
+            if {$bottom eq "M6"} {
+              $params setYBottomEnclosure [expr {($pad - $cuts) / 2}]
+            } else {
+              $params setYTopEnclosure [expr {($pad - $cuts) / 2}]
+            }
+            $short setViaGenerateRule [$via getViaGenerateRule]
+            $short setViaParams $params
+          }
+          set via $short
+        }
+        foreach centre $centers {
+          odb::dbSBox_create $swire $via $x $centre [$sbox getWireShapeType]
+          incr added
+        }
+      }
+    }
+  }
+  puts "grid: $added vias in edge arrays at $copied_stacks macro crossings"
+}
+edge_arrays

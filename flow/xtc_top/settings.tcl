@@ -132,6 +132,11 @@ set top_strap_pitch 10.8
 # the strips went round the SRAM columns. Eight rows give pads of 600 nm.
 set stack_cut_pitch 0.078
 set stack_rows 8
+# The tap bank draws 5.5 mW from 16.7 x 21 um, half as much again for its
+# area as a capture SRAM, and only its crossings take extra arrays. Over the
+# capture SRAMs they closed M6 under the mesh straps, and a clock net went
+# 355 um round both columns.
+set dense_srams {fakeram7_128x64}
 # Two cuts on each rail under a strap, as in the tile, with the M2 end caps
 # of the rail via stage.
 set rail_cuts 2
