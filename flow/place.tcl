@@ -86,6 +86,75 @@ if {[info exists block_output_buffer]} {
 set_opt_config -keep_sizing_vt 1
 global_placement -timing_driven -density $place_density
 
+# Timed global placement buffers long nets as it goes, and put its buffers
+# between 100 of the tiles' 560 result pins and their output buffers, which
+# it had pulled to the far loads: the tile's small driver then took the wire
+# (tile 1's y_data[37], 42 fF, 0.56 ns). The repairer refuses to remove
+# them (RSZ-0097, the output buffers are kept from the repairs), so each
+# such chain is taken out in the database, and the pin drives its output
+# buffer directly again.
+if {[info exists block_out_pins]} {
+  set removed 0
+  set rejoined 0
+  foreach iterm $block_out_pins {
+    set pin_net [$iterm getNet]
+    set net $pin_net
+    set chain {}
+    set nets {}
+    set output_buffer ""
+    while {1} {
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads $other
+        }
+      }
+      if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[string match block_out_* [$inst getName]]} {
+        set output_buffer [lindex $loads 0]
+        break
+      }
+      if {[$inst isDoNotTouch] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+        break
+      }
+      lappend chain $inst
+      set out ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set out [$other getNet]
+        }
+      }
+      if {$out eq "" || $out eq "NULL"} {
+        break
+      }
+      lappend nets $out
+      set net $out
+    }
+    if {$output_buffer eq "" || $chain eq ""} {
+      continue
+    }
+    set kept [[$output_buffer getInst] isDoNotTouch]
+    [$output_buffer getInst] setDoNotTouch 0
+    $output_buffer disconnect
+    $output_buffer connect $pin_net
+    [$output_buffer getInst] setDoNotTouch $kept
+    foreach inst $chain {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    foreach net $nets {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    incr rejoined
+  }
+  puts "place: $removed buffers taken out between $rejoined block outputs and their output buffers"
+}
+
 # Global placement pulls the block output buffers to their far loads, which
 # leaves the blocks' small buffers the wire, so they go back to their pins.
 if {[info exists block_out_pins]} {
