@@ -349,3 +349,25 @@ The record of each run is in the file that the last column names.
      - 104,371 in the route report
      - not read
      - top_grid_stacks.rst
+   * - grid edge arrays over the tiles and the tap bank, tiles' result chains cut
+     - f527e1d, 31271aa
+     - top
+     - final (sign-off)
+     - -140.4
+     - -27,350 (935 ends)
+     - -7.9 (SS, 5 ends), -2.1 (FF, 3 ends)
+     - not read
+     - 1,610 markers (route stage), 95 shorts
+     - not read
+     - top_edge_arrays.rst
+   * - trial: edge arrays at every tile and SRAM crossing (three variants)
+     - changes not landed
+     - top
+     - route
+     - -313.0 (flow report, third variant)
+     - -477,872 (flow report, third variant)
+     - -112.2 (SS, third variant)
+     - not read
+     - 3,991 / 1,724 / 1,611 markers; extraction stopped on the first two
+     - not read
+     - top_edge_arrays.rst
