@@ -64,9 +64,12 @@ commit ``38bd300`` did not keep its share: it dropped 10.78% on VDD and 12.20% o
 at TT with 261.3 mW, fed at its M9 straps. With the denser grid of the layout of
 commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS, and on that of commit
 ``1cb319c`` 1.24% and 1.21%. On that of commit ``b461ec6``, whose stacked vias from M5
-to M8 keep to eight rows of cuts for the deck's limit on their pads, it drops 2.55% and
-2.35%, most at the tiles' middles, so the block does not keep its share there. The SRAMs are counted at 3 mW each for the
-capture macros and 1 mW for the tap bank in that analysis.
+to M8 keep to eight rows of cuts for the deck's limit on their pads, it dropped 2.55%
+and 2.35%, most at the tiles' middles. The layout of commits ``f527e1d`` and
+``31271aa`` adds a second array where the tiles and the tap bank draw their current
+and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its share,
+with little margin. The SRAMs' power in that analysis is only what their Liberty
+views state (7.3 mW for a capture macro and 5.5 mW for the tap bank).
 
 Clocks and timing
 -----------------

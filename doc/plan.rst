@@ -234,13 +234,16 @@ The vias from M5 to M8 are stacks through M6 and M7, whose pads the deck limits 
 640 nm in height. A stack that fills a 1.6 or 2 um crossing breaks that limit, and its
 pads also close M6 under the M8 straps, which in the strips is where the horizontal
 nets run. Each stack therefore has at most eight rows of cuts at a 78 nm pitch (pads
-of 600 nm). This costs the drop where a macro draws its current through few
+of 600 nm). This cost the drop where a macro draws its current through few
 crossings: on the layout of commit b461ec6 it read 2.55% on VDD and 2.35% on VSS at
-the tiles and 1.66% at the tap bank, against 1.24% before. Such a crossing needs about
-20 cuts, that is two or three arrays of eight rows under one strap with pads of their
-own. Per-cut pads (``-split_cuts``) brought the drop to 1.53% but broke the router's
-minimum cut rule under the wide M8 straps (run record Top grid stacks, and trials at
-the tap sets and the result buffers), so the drop is open.
+the tiles and 1.66% at the tap bank. Most of it lay in the tile's own 120 nm M5 strap,
+over the 1.2 um from the tile's middle to the array in the middle of the 2 um M8
+strap. The grid script therefore adds a copy of each such stack, with its own pads, at
+the strap's edge nearer the tile's middle or end, and at both edges over the tap bank.
+Over the capture SRAMs the copies took the M6 tracks under the mesh straps, so they are
+left out there. Sign-off reads 1.45% on VDD and 1.42% on VSS on the layout of commits
+f527e1d and 31271aa (run record Edge arrays in the top grid, and the tiles' result
+chains).
 
 Utilization at the top is the top's standard-cell area over its placeable area, which
 is the core less the tiles, the SRAMs, their halos and the channels. At the tile it is

@@ -104,7 +104,26 @@ The worst setup path is now the tap pins of tiles 0 and 1 from the live set in t
 which the tap sets' placement leaves about two thirds of the way across the lane. The
 outputs' worst path runs from ``u_tile7/scan_out[0]``, and hold misses by a few ps at 8
 ends. The ECO stage ran no round again: its repair refuses a route with 1,588 markers, so
-these were not repaired. The whole sign-off run on this layout is in ``signoff.csv``.
+these were not repaired.
+
+``make signoff RECORD=--record`` then ran at commit f99ca85, which rebuilt the same
+layout, and wrote ``signoff.csv``:
+
+::
+
+   SIGNOFF PASS xtc_tile: 27 passed
+   SIGNOFF OPEN xtc_top (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/SS/clk: 0.039861 ns (at most 0.032), fb_data_q[156]; 13 of 2333 port registers over
+           fail slew/func/TT: 90.906 ps (at most 60), u_control.u_tap_control.tap_load$_SDFF_PP1_/CLK; 24 of 6217 pins over
+   OPEN  drc          3 of 9 items passed (47 markers in 6 rules, all the router's)
+
+Every top item that does not pass stands under its pending row, so the top's run ends
+OPEN where it ended FAIL before. Of the own checks, the skew check fails on the feedback
+port group (36.6 ps off its mean at SS) and the view check on the inputs' differences
+with the constraints' driver, both listed. Flat timing reads setup -129.4 ps at SS, and
+scan shift, the four-state reset, SLVT (7.6%), bench-final, equivalence and
+reset_start pass.
 
 Not run on the variants that did not land: sign-off, and any check after the route
 stage. A trial of SRAM pin holes grown across by the wide-metal spacing was started and

@@ -16,17 +16,17 @@ register port and nine SRAMs around them.
 **Status: the tile is signed off; the top is not.** Release 1.0 (tag `v1.0`, commit
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
-at `xtc_top` (run record "Release 1.0"). The top routes to GDS with router markers left and
-its timing not closed. Its layout of record is now that of commit `b461ec6` (the grid's
-stacked vias from M5 to M8 held to eight rows of cuts, and the rail vias with two cuts
-and M2 end caps; run record "Top grid stacks, and trials at the tap sets and the result
-buffers"). Commit `7b092f6` builds the same layout. On it the sign-off command ran its
-ir, slack, electrical, clocks, routing, lvs and drc checks, and the project ran its route,
-SLVT, skew and flat timing checks. The whole sign-off run has not run on it, and
-`runs/signoff.csv` still holds the figures of the layout of commit `38bd300`. The tile
-is unchanged since the release. RTL freeze is declared at commit `bf315ec` (below).
-Tile figures come from the release run, top figures from the layout of commit
-`b461ec6`, unless a row says otherwise.
+at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
+commits `f527e1d` and `31271aa`: a second via array at the edge of the M8 straps where
+the tiles and the tap bank draw their current, and the buffers that global placement
+put between the tiles' result pins and their output buffers cut out (run record "Edge
+arrays in the top grid, and the tiles' result chains"). `make signoff RECORD=--record`
+ran on it at commit `f99ca85`: SIGNOFF PASS at `xtc_tile`, and SIGNOFF OPEN at
+`xtc_top` with 23 checks passed and routing, drc, lvs, slack, clocks and electrical open,
+each under its pending row; `runs/signoff.csv` holds that run's figures. The top's
+static drop now passes. Tile figures come from the release run and the whole run, top
+figures from the whole run on the layout of `f527e1d` and `31271aa`, unless a row says
+otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -35,26 +35,26 @@ Tile figures come from the release run, top figures from the layout of commit
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
 | outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start passes seeds 1 to 10 and fails on 1 of 404 (seed 62, the open decode fault) | sign-off `bench`, `make check-reset-start` |
-| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each (layout of commit `1cb319c`) | `make bench-final` |
+| outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each | `make bench-final` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
 | mutants caught | 29 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -178.0 ps, 1,081 ends; -19.6 ps at TT, passes at FF (open; -368.2 on the layout of `1cb319c`) | sign-off `slack` |
-| hold slack, top | 0 | passes at SS, -2.8 ps at FF (8 ends) (open; -111.4 at SS and -105.8 at FF on `1cb319c`) | sign-off `slack` |
-| flat timing, both levels' final netlists | 0 | setup -134.2 ps (SS), passes at FF; hold passes (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 66.3 ps at SS, 54.1 at TT, 48.5 at FF (167.3 at SS on `1cb319c`) | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 39.3 ps (6 of 2,332 registers over, the feedback group at SS; open) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,622 markers after the route stage, 3,256 in both reports (open) | route check |
-| power, workload run at TT | reported | tile 18.5 mW, top 261.3 mW with its tiles (layout of `38bd300`) | sign-off `power` |
-| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 2.55% VDD, 2.35% VSS (open; 1.24% and 1.21% on `1cb319c`) | sign-off `ir` |
-| SLVT share | at most 28% | tile 5.5%, top 7.5% (final) | SLVT check |
+| setup slack at SS, top | 0 | -140.4 ps, 935 ends; -19.6 ps at TT (5 ends), passes at FF; outputs -89.8 ps (7 ends) (open; -178.0 on the layout of `b461ec6`) | sign-off `slack` |
+| hold slack, top | 0 | -7.9 ps at SS (5 ends), -2.1 ps at FF (3 ends) (open; passed at SS and -2.8 ps at FF on `b461ec6`) | sign-off `slack` |
+| flat timing, both levels' final netlists | 0 | setup -129.4 ps (SS), passes at FF; hold passes (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 70.9 ps at SS, 56.0 at TT, 49.2 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 39.9 ps (13 of 2,333 registers over, the feedback group at SS; open) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,610 markers after the route stage, 3,206 in both reports (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 256.1 mW with its tiles | sign-off `power` |
+| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.45% VDD, 1.42% VSS (2.55% and 2.35% on `b461ec6`) | sign-off `ir` |
+| SLVT share | at most 28% | tile 5.5%, top 7.6% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.1% at the floorplan, 64.8% placed, 69.6% final (open) | floorplan and route checks |
+| utilization, top | 62% | 50.1% at the floorplan, 64.5% placed, 69.3% final (open) | floorplan and route checks |
 | aspect of the die | about 1.25:1 | 307.71 x 222.21 um, 1.385:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.27 um | floorplan check |
-| scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists (layout of `1cb319c`) | scan check |
-| equivalence of the last netlists | proved | both levels, after the ECO stage (layout of `1cb319c`; CI proves the top's last netlist of commit `7b092f6`) | `make equiv-tile equiv-top`, sign-off `equiv` |
+| scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
+| equivalence of the last netlists | proved | both levels, after the ECO stage | `make equiv-tile equiv-top`, sign-off `equiv` |
 | placed cells | about 340,000 | 255,012 at TAPS = 3, the largest size (commit `7ec4153`) | 8 x 28,312 routed tile + 28,516 top |
 
 ## RTL freeze
@@ -80,41 +80,35 @@ netlists, the four-state reset check, the top's clock-domain crossings, a buffer
 port of the top and at every tile output, the hand-off view checks (`make check-views`;
 their results are in the integration notes), the listing of timing exceptions on tap,
 valid and swap nets (none), the top's track budget (`make track-budget`, in the plan),
-the register bridge's power-up states, the tile pitch on the top's routing grid, and
-the skew across the tiles and the top.
+the register bridge's power-up states, the tile pitch on the top's routing grid, the
+skew across the tiles and the top, and the top's static drop (sign-off `ir` passes).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 178.0 ps (1,081 ends), at TT by 19.6 ps, and hold at
-  FF by 2.8 ps at 8 ends (sign-off). The worst paths run from tile outputs to the
-  result registers: timed global placement put buffers between 100 of the 560 tile
-  output pins and their output buffers, so the tile's own small driver takes the wire.
-  Next come the tap pins of tiles 0 to 3, because two thirds of the tap sets sit in the
-  lane between the SRAM columns, 250 um from tile 0. Three placement regions for the
-  tap sets and two fixes of the output buffers were tried and did not land (run record
-  "Top grid stacks, and trials at the tap sets and the result buffers"). The ECO
-  stage ran no repair round on this route.
-- The top's static drop: 2.55% on VDD and 2.35% on VSS against its share of 1.5%, since
-  the grid's stacks from M5 to M8 now have eight rows of cuts where each tile draws its
-  current (1.24% before). Per-cut pads brought it to 1.53% but broke the router's
-  minimum cut rule, and were taken back.
-- Top routing: 1,622 router markers after the route stage, about 1,370 of them at the
-  SRAMs' M4 pins (spacing to the abstract's obstruction between the pin holes, and the
-  macros' own supply stripes beside their pins; R11 of the design review) and about
-  255 along the tiles' south edges; 75 shorts in the GDS.
-- Slew at 367 pins (SS) on the tiles' result nets and long nets of the top's own logic,
-  and the feedback port group off its mean by up to 39.3 ps at SS (sign-off) and 40.1 ps
-  (skew check). The skew across the tiles and the top now passes (66.3 ps at SS).
+- Top timing: setup at SS misses by 140.4 ps (935 ends), at TT by 19.6 ps, the outputs
+  by 89.8 ps, and hold by 7.9 ps at SS (5 ends) and 2.1 ps at FF (3 ends) (sign-off).
+  The worst paths now run from the live tap set into the tap pins of tiles 0 and 1,
+  because two thirds of the tap sets sit in the lane between the SRAM columns, 250 um
+  from tile 0. The tiles' result pins no longer drive a long wire to a buffer of the
+  placement's (run record "Edge arrays in the top grid, and the tiles' result chains").
+  The ECO stage ran no repair round on this route, since its repair refuses a route
+  with 1,588 markers.
+- Top routing: 1,610 router markers after the route stage, 1,356 of them at the SRAMs'
+  M4 pins (spacing to the abstract's obstruction between the pin holes, and the
+  macros' own supply stripes beside their pins; R11 of the design review) and 137
+  along the tiles' south edges; 95 shorts in the GDS.
+- Slew at 384 pins (SS) on long nets of the top's own logic and the tiles' result
+  nets, clock slew of 90.9 ps at TT at tap_load, and the feedback port group off its
+  mean by up to 39.9 ps at SS (sign-off) and 36.6 ps (skew check).
 - The register file's decodes act on their power-up values when a compute reset ends
   before the configuration reset has acted (seed 62 of reset_start; read from the RTL).
-- The die's aspect (1.385:1); the top's placed and final utilization (64.8% and 69.6%).
+- The die's aspect (1.385:1); the top's placed and final utilization (64.5% and 69.3%).
 - The top's drc check, on the 143 windows of the die that the deck drew, fails 6 rules
-  (3 of 9 items pass), all on the router's markers: 57 in all, spacing on M4 to M6 and
-  V4 to V6 along the tiles' south edges and at the SRAM pins. The grid's M6.W.2,
-  V7.M7.EN.1 and V1.S.3 faults of the layout of commit `1cb319c` are gone.
+  (3 of 9 items pass), all on the router's markers: 47 in all, spacing on M4 to M7 and
+  V5 and V6 along the tiles' south edges and at the SRAM pins.
 
-`make signoff` therefore fails: the top's sign-off and the own skew (one port group)
-and view checks fail on the final layouts.
+`make signoff` therefore fails: the top's sign-off stays open, and the own skew (one
+port group) and view checks fail on the final layouts.
 
 ## Release 1.0
 
