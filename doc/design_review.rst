@@ -6,7 +6,8 @@ concrete cases through it. Each fault below was shown with a failing case, and t
 carries its fix. A second reading of the plan added R1 to R3, and the first layouts
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
 of the sample and result pins to the west and east edges. R11 to
-R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins.
+R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins,
+and R16 to R21 from the second via arrays in the top's grid.
 
 .. list-table::
    :header-rows: 1
@@ -263,3 +264,64 @@ R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs'
      - Count M2 by the kit's tracks in the channel's figures, as the plan now does. The
        channel still has room for the trunks.
      - global route of the top (overflow along the south channel)
+   * - R16
+     - The top's drop of 1.45% on VDD leaves 0.05% of its 1.5% share, and the plan
+       quotes the tile's drop as 1.52% on VDD in one place and 1.26% in another, so the
+       sum against the 3% a rail cannot be read from it. No margin is kept for later
+       ECO cells.
+     - high
+     - The plan now gives the tile's drop from its sign-off (1.26%, the released tile,
+       unchanged since) beside the top's (1.45% and 1.42%), 2.71% on VDD against 3%.
+       The 1.52% was an earlier tile layout. The top's margin is thin, and any later
+       change of the top's cells or grid must rerun the drop.
+     - sign-off ``ir`` of both levels in the whole run at commit f99ca85
+   * - R17
+     - The top's analysis draws a tile's current at points of the tile's own M5 straps,
+       and the copies shorten a stretch of that strap, so the boundary between the two
+       shares is not stated, nor the crossings and the current a crossing.
+     - medium
+     - The boundary is the sign-off's model: the tile's analysis ends at its M5 pins
+       fed over their whole length, the top's draws the tile's 18.5 mW (26.5 mA) at the
+       middle and the ends of those pins. The run record of the edge arrays gives the
+       currents and the split of the drop at ``u_tile0``.
+     - run record Edge arrays in the top grid, and the tiles' result chains
+   * - R18
+     - The capture SRAMs keep single arrays with no drop given for them, the plan does
+       not say what power the analysis gives the SRAMs, and "mesh straps" is not
+       defined.
+     - medium
+     - The plan now names the tile row's M8 pairs every 10.8 um as the mesh and gives
+       the capture SRAMs' drop (1.12% on VDD, 1.05% on VSS). The analysis counted
+       7.3 mW for each capture SRAM and 5.5 mW for the tap bank, above the
+       specification's 3 and 1 mW, as the integration notes say. The copies over the
+       capture SRAMs cost a clock net a 355 um route (run record).
+     - sign-off ``ir`` in the whole run at commit f99ca85; run record Edge arrays in
+       the top grid, and the tiles' result chains
+   * - R19
+     - The copies at the tiles' ends may take M6 tracks at the pin edges or in the
+       south channel, and the track budget was not taken again.
+     - medium
+     - The end copies stand inside the tile's outline, between its edge and 0.6 um in.
+       The track budget on the new layout counts no supply shape in either channel, the
+       south channel's M6 at 148 of 169 tracks (0.88) and 92 markers within 1 um of the
+       tiles' south edges; the route stage left 137 along them (about 255 before).
+     - ``make track-budget`` on the layout of commits f527e1d and 31271aa
+   * - R20
+     - A copy flush with the strap's edge leaves a 100 nm slot beside the middle pad,
+       and three pads over the tap bank need 1.8 um, which a 1.6 um strap cannot hold.
+     - medium
+     - Copies are placed only where the slot to the middle pad is at least 100 nm, so a
+       1.6 um strap gets none; the straps over the tap bank are 2 um mesh straps. The
+       drc check on the new layout finds no grid shape among its 47 markers (all the
+       router's), and the router's report none at the copies. The plan keeps the
+       per-cut trial as a result.
+     - sign-off ``drc`` and ``routing`` in the whole run at commit f99ca85
+   * - R21
+     - The plan does not state the source model of the drop at the M9 pins, the
+       current a rail, or that the block's figures use its 1.5% share.
+     - low
+     - The integration notes now give the source model (every M9 strap an ideal
+       source, which the chip's grid must provide), 256.1 mW at TT and the split of the
+       3% between the tile and the top's grid. They said before that the chip's grid
+       took half of it, which the limits of both levels leave no room for.
+     - integration notes, Power

@@ -58,8 +58,11 @@ Each rail repeats every 10.8 um, the first VSS strap from x = 2.44 um and the fi
 strap from x = 7.84 um, so the two rails alternate every 5.4 um. The chip's grid must
 connect to every strap of both rails.
 
-The specification allows 3% static drop on each rail. The block takes 1.5% of it inside
-its pins, and the chip's grid up to the M9 straps takes the other 1.5%. The layout of
+The specification allows 3% static drop on each rail, shared between the levels: the
+tile takes 1.5% inside its own pins and the top's grid, from the M9 straps to the
+tiles' pins, the other 1.5%. Both analyses take every M9 strap as an ideal source, so
+the chip's grid must feed each strap with bumps or pads over it and leave no drop of
+its own along them. The layout of
 commit ``38bd300`` did not keep its share: it dropped 10.78% on VDD and 12.20% on VSS
 at TT with 261.3 mW, fed at its M9 straps. With the denser grid of the layout of
 commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS, and on that of commit
@@ -68,8 +71,9 @@ to M8 keep to eight rows of cuts for the deck's limit on their pads, it dropped 
 and 2.35%, most at the tiles' middles. The layout of commits ``f527e1d`` and
 ``31271aa`` adds a second array where the tiles and the tap bank draw their current
 and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its share,
-with little margin. The SRAMs' power in that analysis is only what their Liberty
-views state (7.3 mW for a capture macro and 5.5 mW for the tap bank).
+with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.71% in
+all. The analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank,
+above the specification's 3 mW and 1 mW.
 
 Clocks and timing
 -----------------

@@ -238,12 +238,17 @@ of 600 nm). This cost the drop where a macro draws its current through few
 crossings: on the layout of commit b461ec6 it read 2.55% on VDD and 2.35% on VSS at
 the tiles and 1.66% at the tap bank. Most of it lay in the tile's own 120 nm M5 strap,
 over the 1.2 um from the tile's middle to the array in the middle of the 2 um M8
-strap. The grid script therefore adds a copy of each such stack, with its own pads, at
-the strap's edge nearer the tile's middle or end, and at both edges over the tap bank.
-Over the capture SRAMs the copies took the M6 tracks under the mesh straps, so they are
-left out there. Sign-off reads 1.45% on VDD and 1.42% on VSS on the layout of commits
-f527e1d and 31271aa (run record Edge arrays in the top grid, and the tiles' result
-chains).
+strap. Per-cut pads (``-split_cuts``) brought the drop to 1.53% but broke the
+router's minimum cut rule under the wide M8 straps (run record Top grid stacks, and
+trials at the tap sets and the result buffers). The grid script therefore adds a copy
+of each such stack, with its own pads, at the strap's edge nearer the tile's middle or
+end, and at both edges over the tap bank, wherever 100 nm stay between the copy's pads
+and the middle ones (so 2 um straps only). Over the capture SRAMs the copies took the
+M6 tracks under the mesh (the tile row's M8 pairs every 10.8 um, which cross the east
+region too), and those SRAMs drop 1.12% with single arrays, so they get none. Sign-off
+reads 1.45% on VDD and 1.42% on VSS on the layout of commits f527e1d and 31271aa,
+which with the tile's 1.26% is 2.71% a rail against 3% (run record Edge arrays in the
+top grid, and the tiles' result chains).
 
 Utilization at the top is the top's standard-cell area over its placeable area, which
 is the core less the tiles, the SRAMs, their halos and the channels. At the tile it is
@@ -471,8 +476,8 @@ um of space), so about 690 places for the 481 pins.
 The tile's supply is the M1 rails under M5 straps of 0.12 um, 5.4 um apart for each
 net. The rails are 0.018 um wide, about 70 ohm/um, and carry most of the drop. It
 grows with the square of the strap pitch, so the straps stand at 5.4 um, where the
-tile drops 1.52% of 0.7 V on VDD and 1.01% on VSS against its share of 1.5% (at 10.8 um
-it was 4.69% and 2.35%). The interleaved straps leave VDD 4.05 um from both edges, fed
+tile drops 1.26% in its sign-off against its share of 1.5% (an earlier layout of the
+tile read 1.52% on VDD and 1.01% on VSS, and 4.69% and 2.35% at 10.8 um). The interleaved straps leave VDD 4.05 um from both edges, fed
 from one side, and the worst VDD cells sit there.
 
 Each rail meets each strap through a V1 via of two cuts at a 36 nm pitch. Its M2 runs
