@@ -89,8 +89,16 @@ foreach inst [$block getInsts] {
 proc outline {strip_rows} {
   global row_height tile_width tile_height sram_width west_height east_height
   global halo halo_south halo_north grid margin lane aspect_ratio north_share site_width
+  global sram_west_above_channel sram_pin_pitch
+  set south_rows [expr {int(round((1 - $north_share) * $strip_rows))}]
+  set tile_y [expr {$margin + $south_rows * $row_height + $halo_south}]
+  # the west column's first SRAM, at the core's edge or above the south channel
+  set west_y [snap $margin [um $sram_pin_pitch]]
+  if {[info exists sram_west_above_channel] && $sram_west_above_channel} {
+    set west_y [snap [expr {$tile_y + $halo}] [um $sram_pin_pitch]]
+  }
   set core_height [expr {max($strip_rows * $row_height + $tile_height + $halo_south + $halo_north,
-    $west_height + $halo, $east_height + $halo)}]
+    $west_y - $margin + $west_height + $halo, $east_height + $halo)}]
   set core_height [snap $core_height $row_height]
   set core_width [expr {round($aspect_ratio * ($core_height + 2 * $margin)) - 2 * $margin}]
   set tile_x [snap [expr {$margin + $halo}] $grid]
@@ -101,14 +109,14 @@ proc outline {strip_rows} {
   set west_x [snap [expr {$tile_x + 7 * $pitch + $tile_width + 2 * $halo}] $grid]
   set east_x [expr {$west_x + $sram_width + $lane}]
   set core_width [expr {$east_x + $sram_width - $margin}]
-  set south_rows [expr {int(round((1 - $north_share) * $strip_rows))}]
-  set tile_y [expr {$margin + $south_rows * $row_height + $halo_south}]
   set core_top [expr {$margin + $core_height}]
   set regions [list \
     south [list $margin $margin [expr {$west_x - $halo}] [expr {$tile_y - $halo_south}]] \
+    below_west [list [expr {$west_x - $halo}] $margin [expr {$west_x + $sram_width + $halo}] \
+      [expr {$west_y - $halo}]] \
     north [list $margin [expr {$tile_y + $tile_height + $halo_north}] [expr {$west_x - $halo}] $core_top] \
     lane [list [expr {$west_x + $sram_width + $halo}] $margin [expr {$east_x - $halo}] $core_top] \
-    above_west [list [expr {$west_x - $halo}] [expr {$margin + $west_height + $halo}] \
+    above_west [list [expr {$west_x - $halo}] [expr {$west_y + $west_height + $halo}] \
       [expr {$west_x + $sram_width + $halo}] $core_top] \
     above_east [list [expr {$east_x - $halo}] [expr {$margin + $east_height + $halo}] \
       [expr {$east_x + $sram_width}] $core_top]]
@@ -121,7 +129,7 @@ proc outline {strip_rows} {
     set row_area [expr {$row_area + max(0, $rows) * double($sites) * $site_width * $row_height}]
   }
   return [dict create core_width $core_width core_height $core_height tile_x $tile_x pitch $pitch \
-    tile_y $tile_y west_x $west_x east_x $east_x regions $regions row_area $row_area \
+    tile_y $tile_y west_x $west_x west_y $west_y east_x $east_x regions $regions row_area $row_area \
     north_rows [expr {$strip_rows - $south_rows}] south_rows $south_rows]
 }
 
@@ -155,8 +163,9 @@ foreach tile $tiles {
 # SRAM columns from the south edge of the core, the west one flipped. Their
 # pins meet the M4 tracks only where a column starts on a multiple of the M4
 # pitch; off it, the router finds no access to them (DRT-0073).
-foreach {insts column_x orient} [list $west_column $west_x MY $east_column $east_x R0] {
-  set y [snap $margin [um $sram_pin_pitch]]
+foreach {insts column_x orient column_y} [list $west_column $west_x MY $west_y \
+    $east_column $east_x R0 [snap $margin [um $sram_pin_pitch]]] {
+  set y $column_y
   foreach inst $insts {
     $inst setOrient $orient
     $inst setLocation $column_x $y

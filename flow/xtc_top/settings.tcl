@@ -28,9 +28,15 @@ set north_share 0.5
 set macro_grid 0.432
 
 # SRAM columns, listed from the south; the west one is flipped so that both
-# face the lane, whose rows must be at least 14 um long to get taps.
-set sram_west_column {*u_output.u_macro *u_tap_bank.u_macro}
-set sram_east_column {*u_feedback.u_macro}
+# face the lane, whose rows must be at least 14 um long to get taps. The west
+# column starts above the tile row's south edge, so that the south strip and
+# the south channel run on under it into the lane: the tap bus leaves the lane
+# that way, where a column down to the core's edge left it only the M6 tracks
+# over the SRAM that the grid leaves free. The tap bank stands on the east
+# column, which has the room above it.
+set sram_west_column {*u_output.u_macro}
+set sram_east_column {*u_feedback.u_macro *u_tap_bank.u_macro}
+set sram_west_above_channel 1
 set sram_gap 0.48
 set sram_pin_pitch 0.048
 set lane_rows 14.04
