@@ -203,7 +203,8 @@ def def_via(tokens):
                 raise ParseError("via %s: %s is not read" % (tokens[1], key))
         cut_x, cut_y = (int(value) for value in fields["CUTSIZE"])
         space_x, space_y = (int(value) for value in fields["CUTSPACING"])
-        rows, columns = (int(value) for value in fields["ROWCOL"])
+        # a via of one cut may leave out its rows and columns
+        rows, columns = (int(value) for value in fields.get("ROWCOL", ["1", "1"]))
         bottom_x, bottom_y, top_x, top_y = (int(value) for value in fields["ENCLOSURE"])
         bottom, _, top = fields["LAYERS"]
         half_x = (columns * cut_x + (columns - 1) * space_x) / 2
@@ -429,6 +430,13 @@ def find_regions(design, macros, tile_name):
         ("south strip", [die_x0, die_y0, east, south_top]),
         ("east region", [east, die_y0, die_x1, die_y1]),
     ]
+
+    # where the west SRAM column starts above the tile row's south edge, the
+    # south strip and channel pass under it into the lane
+    west_column = [(origin[1], master) for _, master, origin, _ in srams if origin[0] == east]
+    column_low, column_master = min(west_column)
+    if column_low > row_low:
+        regions.insert(-1, ("south passage", [east, die_y0, east + macros[column_master]["size"][0], column_low]))
     for name, (x0, y0, x1, y1) in regions:
         if x1 <= x0 or y1 <= y0:
             raise ParseError("region %s is empty: %s" % (name, (x0, y0, x1, y1)))
