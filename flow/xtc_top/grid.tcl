@@ -273,3 +273,98 @@ proc edge_arrays {} {
   puts "grid: $added vias in edge arrays at $copied_stacks macro crossings"
 }
 edge_arrays
+
+# Rails at the strips' edges. Where pdngen builds the grid a second time, the
+# M5 straps over the strips stop short of the rail that lies on a tile's halo
+# edge, and that rail (the whole north strip's lowest one) is fed from its far
+# end only. Each such strap is carried on to the rail with a stack of the
+# rail vias that the strap's other rails have.
+proc edge_rail_vias {} {
+  global strap_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.6 * $dbu)}]
+  set width [expr {round($strap_width * $dbu)}]
+  set added 0
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set straps {}
+    set vias [dict create]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          set bottom 99
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "ROUTING"} {
+              set bottom [expr {min($bottom, [$layer getRoutingLevel])}]
+            }
+          }
+          if {$bottom <= 4} {
+            set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+            set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+            dict lappend vias "$x $y" [list $bottom $via $swire [$sbox getWireShapeType]]
+          }
+        } elseif {[[$sbox getTechLayer] getName] eq "M1"} {
+          lappend rails $sbox
+        } elseif {[[$sbox getTechLayer] getName] eq "M5" && [$sbox xMax] - [$sbox xMin] == $width} {
+          lappend straps [list $sbox $swire]
+        }
+      }
+    }
+
+    # the rail stack of this net, from M1 up to M5
+    set template {}
+    dict for {place stack} $vias {
+      if {[llength $stack] == 4} {
+        set template [lsort -integer -index 0 $stack]
+        break
+      }
+    }
+    if {$template eq ""} {
+      error "grid: no rail via stack on $net_name"
+    }
+    set pad 0
+    foreach box [[lindex $template end 1] getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M5"} {
+        set pad [expr {([$box yMax] - [$box yMin]) / 2}]
+      }
+    }
+
+    foreach item $straps {
+      lassign $item strap swire
+      set x [expr {([$strap xMin] + [$strap xMax]) / 2}]
+      foreach rail $rails {
+        if {$x < [$rail xMin] || $x > [$rail xMax]} {
+          continue
+        }
+        set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        if {$y < [$strap yMin] && [$strap yMin] - $y <= $reach} {
+          set box [list [expr {$y - $pad}] [$strap yMin]]
+        } elseif {$y > [$strap yMax] && $y - [$strap yMax] <= $reach} {
+          set box [list [$strap yMax] [expr {$y + $pad}]]
+        } else {
+          continue
+        }
+        if {[dict exists $vias "$x $y"]} {
+          continue
+        }
+        odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] [lindex $box 0] \
+          [$strap xMax] [lindex $box 1] [$strap getWireShapeType]
+        foreach level $template {
+          lassign $level bottom via
+          odb::dbSBox_create $swire $via $x $y [lindex $level 3]
+        }
+        dict set vias "$x $y" $template
+        incr added
+      }
+    }
+  }
+  puts "grid: $added rail via stacks at the ends of straps"
+}
+edge_rail_vias
