@@ -7,7 +7,8 @@ carries its fix. A second reading of the plan added R1 to R3, and the first layo
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
 of the sample and result pins to the west and east edges. R11 to
 R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins,
-and R16 to R21 from the second via arrays in the top's grid.
+R16 to R21 from the second via arrays in the top's grid, and R22 to R27 from the south
+passage under the raised west SRAM column.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +326,67 @@ and R16 to R21 from the second via arrays in the top's grid.
        3% between the tile and the top's grid. They said before that the chip's grid
        took half of it, which the limits of both levels leave no room for.
      - integration notes, Power
+   * - R22
+     - Every tap net now leaves the lane under the west column, and the south channel's
+       M4 and M6 hold only 394 tracks for the 480 trunks. The passage is no region of
+       the track budget, and the turn of the bus lies beside the lowest SRAM pins.
+     - high
+     - The passage (0 to 17.9 um) is as tall as the strip and the channel together, and
+       the track budget now counts it as a region of its own. Its cut holds 489 nets on
+       1,112 horizontal tracks (M2 0.23, M4 0.53, M6 0.67), and the router left no
+       marker in it. The lowest SRAM of the west column starts 1.1 um above it.
+     - ``make track-budget`` and the route stage on the layout of the passage (run
+       record South passage under the west SRAM column)
+   * - R23
+     - The live set moved to the lane's south end, about 270 um from the tap pins of
+       ``u_tile0``, while the split of the cycle at the tile boundary still rests on the
+       live set sitting close to the tile row. The tap sets get no clock branch target.
+     - high
+     - The split stays (350 ps for ``tap_data``, 280 ps for ``tap_load``) and the plan
+       gives the lengths and the reason anew. On the routed layout the tap paths miss by
+       20.5 ps at most (13 ends), against 147.3 ps over 492 ends before, from the same
+       timer. A live set in the middle of the south strip was tried before and failed
+       on the strip's full rows (run record Top grid stacks, and trials at the tap sets
+       and the result buffers). The tap sets' clock branch stays with the tree.
+     - route stage of the layout of the passage; sign-off ``timing`` in the whole run
+   * - R24
+     - The east column is now 191.5 um of macros, so part of the result pins face the
+       tap bank instead of rows. Putting the tap bank at the column's south end is
+       suggested.
+     - medium
+     - The plan now gives both columns' extents and the rows above them (29 and 34 um),
+       and says that the result pins below 192.1 um face the tap bank. The column is as
+       tall with the tap bank at its south end, so that order would not free the edge.
+       The route stage left no marker along the east edge, and no path from ``R_out``
+       to the ``out_data`` ports misses.
+     - route stage of the layout of the passage; sign-off ``timing``, ``routing``
+   * - R25
+     - The register file and the bridge stay at the lane's north end, about 170 um from
+       the tap sets, and the swap and pending writes have to cross that in one cycle.
+     - medium
+     - Measured, not fixed. The request level into the pending words misses by 63.4 ps
+       at the route stage (50 ends, against 104.3 ps over 86 before), the live set's
+       gate enable by 16.0 ps. A register stage for the swap and the pending writes
+       would change the pipeline and the interface's swap latency, so it is left open
+       with the top's slack.
+     - route stage of the layout of the passage; pending row of the top's slack
+   * - R26
+     - Several statements describe the old floorplan: the regions, the tables from
+       earlier layouts, the live set of 320 bits, the utilization of the new rows.
+     - medium
+     - The plan now gives the live set as 480 bits at T = 3, the regions with the
+       passage, the columns' extents and the budget's new region. The tables keep the
+       commit of the layout they come from. The project's floorplan check reads 63.9%
+       placed on the new floorplan (64.5% before), and the drop is taken again by the
+       whole sign-off run.
+     - ``make check-floorplan-top``; sign-off ``ir`` in the whole run
+   * - R27
+     - The feedback port group has no pin stretch, register place or budget row in the
+       plan, and its registers now share the south end with the tap sets.
+     - medium
+     - The plan gives the feedback pins (the south edge's last 15%), the pass-through
+       outputs along the rest of it and a budget row (up to 160 um, 288 ps). The
+       feedback registers stand along the lane from 12 to 160 um, since they feed the
+       four feedback SRAMs. Their paths miss by 30.8 ps at the route stage (47 ends,
+       69.1 ps over 88 before), and the group's skew stays open with the clocks.
+     - route stage of the layout of the passage; sign-off ``clocks``; own skew check

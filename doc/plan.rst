@@ -64,7 +64,7 @@ valid, and ``tap_load`` would be delayed by one cycle, to keep both rules of the
 interface specification.
 
 The taps reach the products through one register in each tile (``tap_q``), gated by
-``tap_load``. The live set is one 320-bit register at the top that drives all eight
+``tap_load``. The live set is one 480-bit register at the top (at T = 3) that drives all eight
 tiles. A swap acting in cycle ``s`` loads the live set at the end of ``s`` and raises
 ``tap_load`` in ``s + 1``, so every ``tap_q`` changes at the end of ``s + 1``. The first
 vector to use the new taps is then the one presented in cycle ``s``, in every tile and
@@ -177,8 +177,18 @@ Floorplan
 The eight tiles stand in one row across the middle of the die, ``u_tile0`` at the west.
 Input phase ``p`` reaches tiles ``p`` to ``p + 2`` (at T = 3), which are neighbours.
 The top's cells go in a north strip and a south strip across the full width and in an
-east region, which holds the SRAMs in two columns of four with the tap bank on top. The
-west column is flipped (MY) so that both columns face the lane between them. The SRAMs'
+east region, which holds the SRAMs in two columns: the four output capture SRAMs in the
+west one, the four feedback capture SRAMs with the tap bank on top in the east one. The
+west column is flipped (MY) so that both columns face the lane between them. The west
+column starts a halo above the tile row's south edge, so that the south strip and the
+south channel run on under it into the lane. The live and pending sets sit at the lane's
+south end, and the tap bus leaves them westwards under the column, on the horizontal
+layers that it uses along the channel. With the column down to the core's edge, the bus
+could leave the lane only over the SRAM, on the M6 tracks that the grid leaves there;
+its nets went round (one of them 80 um north and back over ``u_tile7``), and the tap
+pins of tiles 0 and 1 missed setup by up to 140.4 ps in the sign-off of the layout of
+commits f527e1d and 31271aa (run record South passage under the west SRAM column). The column has the
+room to move, since it is the shorter one once the tap bank stands on the east column. The SRAMs'
 signal pins are 24 nm squares on M4 at the macro's edge, 0.144 um apart, and their
 abstract obstructs M4 right up to them. The top reads copies of the abstracts in which
 the obstruction is cut back by one pitch beside each pin and by four pitches into the
@@ -194,7 +204,13 @@ well taps from the stock command.
 The sample inputs (``in_*``) stand on the north quarter of the west edge and the
 results (``out_*``) on the north quarter of the east edge, next to the north strip and
 the rows above the east column. That is 513 pins an edge, three tracks apart on M4 and
-M6, which take about 42 um of the 55 um. The lowest input pin is still some 50 um below
+M6, which take about 42 um of the 55 um. The east column runs from the core's south
+edge to 192.1 um and the west column from 17.9 to 187.3 um, which leaves 29 and 34 um of
+rows above them. The result pins below 192.1 um (about 25 um of their stretch) therefore
+face the tap bank, flush with the core's edge, and reach the rows over it on M5 and M6.
+The feedback inputs (``fb_*``) stand on the south edge's east end (its last 15%), under
+the lane and both columns, and the pass-through outputs along the rest of the south
+edge. The lowest input pin is still some 50 um below
 the north strip, since the west edge beside the tile row has no rows. Each tile output
 drives a BUFx8 that is kept at its pin, so that a tile's own small port buffer never
 drives a net across the strip.
@@ -322,6 +338,13 @@ planned on M2, M4 and M6 went to M4 and M6, and the channel holds 342 nets on it
 horizontal tracks. On its tightest layer the south channel keeps 10% of its tracks free,
 the north channel 18% and the strips 24% or more. No vertical layer passes 0.56, which
 is M3 in the east region, where the SRAMs obstruct M1 to M4 and only the lane is left.
+
+With the west column raised, the budget has a region more, the south passage under that
+column (0 to 17.9 um), which the tap bus and the strip's nets cross from the lane. On
+the routed layout of the passage (run record South passage under the west SRAM column)
+its cut holds 489 nets on 1,112 horizontal tracks: M2 104 of 462 (0.23), M4 198 of 371
+(0.53) and M6 187 of 279 (0.67). The router left no marker in it. The south channel's
+M6 there reads 149 of 169 (0.88).
 
 The tile row's cut falls in the 2.16 um channel between ``u_tile3`` and ``u_tile4``, the
 cut of item R7 of the design review. M2 and M4 there end at the tiles on both sides, so
@@ -500,17 +523,20 @@ path                               length        budget
 ``in_data`` to ``R_in``            under 60 um   384 ps less uncertainty, setup and OCV
 ``R_in``, ``R_prev`` to ``D``      up to 280 um  one cycle, buffered in the north strip
 registered valid to ``x_en`` gates up to 280 um  one cycle less the gate's enable setup
-live set to ``tap_q``              150 um plus   one cycle, along the south strip
-                                   the tile
+live set to ``tap_q``              up to 270 um  one cycle, from the lane's south end
+                                   plus the tile along the south channel
 ``M3`` to ``R_out``                up to 280 um  one cycle, buffered in the north strip
 ``R_out`` to ``out_data``          under 60 um   352 ps less margins
+``fb_data`` to its port register   up to 160 um  288 ps less uncertainty, setup and OCV
 pass-through stage 1 to 2          about 210 um  one cycle on M7, no buffer over the tiles
 ================================== ============= =========================================
 
 Inside the block the cycle is split at the tile boundary. The tile's inputs from the
 feeders and its results get 384 ps outside the tile, except ``tap_load`` (280 ps),
-``tap_data`` (350 ps) and ``y_data`` (300 ps), because the live set and ``R_out`` sit
-close to the tile row while the tile spreads these nets over its whole height. Every
+``tap_data`` (350 ps) and ``y_data`` (300 ps), because the tile spreads these nets over
+its whole height. The live set at the lane's south end is up to 270 um from the tap
+pins of ``u_tile0``, and ``R_out`` up to 250 um from the result pins of ``u_tile0``,
+both along channels that hold no cells but their buffers. Every
 tile input comes straight from a flop of the top, so none arrives earlier than a flop's
 clock-to-output at FF (25 ps).
 
