@@ -332,10 +332,10 @@ passage under the raised west SRAM column.
        the track budget, and the turn of the bus lies beside the lowest SRAM pins.
      - high
      - The passage (0 to 17.9 um) is as tall as the strip and the channel together, and
-       the track budget now counts it as a region of its own. Its cut holds 489 nets on
-       1,112 horizontal tracks (M2 0.23, M4 0.53, M6 0.67), and the router left no
+       the track budget now counts it as a region of its own. Its cut holds 516 nets on
+       1,112 horizontal tracks (M2 0.26, M4 0.58, M6 0.65), and the router left no
        marker in it. The lowest SRAM of the west column starts 1.1 um above it.
-     - ``make track-budget`` and the route stage on the layout of the passage (run
+     - ``make track-budget`` and the route stage on the layout of commit 282efc5 (run
        record South passage under the west SRAM column)
    * - R23
      - The live set moved to the lane's south end, about 270 um from the tap pins of
@@ -344,11 +344,12 @@ passage under the raised west SRAM column.
      - high
      - The split stays (350 ps for ``tap_data``, 280 ps for ``tap_load``) and the plan
        gives the lengths and the reason anew. On the routed layout the tap paths miss by
-       20.5 ps at most (13 ends), against 147.3 ps over 492 ends before, from the same
-       timer. A live set in the middle of the south strip was tried before and failed
-       on the strip's full rows (run record Top grid stacks, and trials at the tap sets
-       and the result buffers). The tap sets' clock branch stays with the tree.
-     - route stage of the layout of the passage; sign-off ``timing`` in the whole run
+       34.1 ps at most (76 ends), against 147.3 ps over 492 ends before, from the same
+       timer, and they are no longer among sign-off's worst paths. A live set in the
+       middle of the south strip was tried before and failed on the strip's full rows
+       (run record Top grid stacks, and trials at the tap sets and the result buffers).
+       The tap sets' clock branch stays with the tree.
+     - route stage of the layout of commit 282efc5; sign-off ``slack`` on it
    * - R24
      - The east column is now 191.5 um of macros, so part of the result pins face the
        tap bank instead of rows. Putting the tap bank at the column's south end is
@@ -359,34 +360,37 @@ passage under the raised west SRAM column.
        tall with the tap bank at its south end, so that order would not free the edge.
        The route stage left no marker along the east edge, and no path from ``R_out``
        to the ``out_data`` ports misses.
-     - route stage of the layout of the passage; sign-off ``timing``, ``routing``
+     - route stage of the layout of commit 282efc5; sign-off ``slack``, ``routing``
    * - R25
      - The register file and the bridge stay at the lane's north end, about 170 um from
        the tap sets, and the swap and pending writes have to cross that in one cycle.
      - medium
-     - Measured, not fixed. The request level into the pending words misses by 63.4 ps
-       at the route stage (50 ends, against 104.3 ps over 86 before), the live set's
-       gate enable by 16.0 ps. A register stage for the swap and the pending writes
-       would change the pipeline and the interface's swap latency, so it is left open
-       with the top's slack.
-     - route stage of the layout of the passage; pending row of the top's slack
+     - Measured, not fixed. The request level into the pending words misses by 29.0 ps
+       at the route stage (39 ends, against 104.3 ps over 86 before). A register stage
+       for the swap and the pending writes would change the pipeline and the
+       interface's swap latency, so it is left open with the top's slack.
+     - route stage of the layout of commit 282efc5; pending row of the top's slack
    * - R26
      - Several statements describe the old floorplan: the regions, the tables from
        earlier layouts, the live set of 320 bits, the utilization of the new rows.
      - medium
      - The plan now gives the live set as 480 bits at T = 3, the regions with the
        passage, the columns' extents and the budget's new region. The tables keep the
-       commit of the layout they come from. The project's floorplan check reads 63.9%
-       placed on the new floorplan (64.5% before), and the drop is taken again by the
-       whole sign-off run.
-     - ``make check-floorplan-top``; sign-off ``ir`` in the whole run
+       commit of the layout they come from. The project's floorplan check reads 64.0%
+       placed on the new floorplan (64.5% before). The drop was taken again: the first
+       layout of the passage lost the vias of the strips' edge rails (4,547% on VSS),
+       and with them restored sign-off reads 1.36% on VDD and 1.42% on VSS.
+     - ``make check-floorplan-top``; sign-off ``ir`` on the layouts of commits b190d09
+       and 282efc5
    * - R27
      - The feedback port group has no pin stretch, register place or budget row in the
        plan, and its registers now share the south end with the tap sets.
      - medium
      - The plan gives the feedback pins (the south edge's last 15%), the pass-through
        outputs along the rest of it and a budget row (up to 160 um, 288 ps). The
-       feedback registers stand along the lane from 12 to 160 um, since they feed the
-       four feedback SRAMs. Their paths miss by 30.8 ps at the route stage (47 ends,
-       69.1 ps over 88 before), and the group's skew stays open with the clocks.
-     - route stage of the layout of the passage; sign-off ``clocks``; own skew check
+       feedback registers stand along the lane, since they feed the four feedback
+       SRAMs. Their paths miss setup by 57.6 ps at the route stage (24 ends, against
+       69.1 ps over 88 before), and hold at FF by 8.9 ps at sign-off (45 ends). The
+       group now stands within 18.1 ps of its mean at SS (32 allowed; 36.6 ps before).
+     - route stage and sign-off ``slack`` and ``clocks`` on the layout of commit
+       282efc5; own skew check

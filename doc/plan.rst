@@ -266,6 +266,14 @@ reads 1.45% on VDD and 1.42% on VSS on the layout of commits f527e1d and 31271aa
 which with the tile's 1.26% is 2.71% a rail against 3% (run record Edge arrays in the
 top grid, and the tiles' result chains).
 
+With the rows under the west column, pdngen builds the grid a second time, and then
+stops the strips' M5 straps short of the rails that lie on the tiles' halo edges (the
+south strip's top rail, the north strip's lowest one and the passage's top one). The
+north strip's lowest VSS rail was then fed from its east end alone, and sign-off read a
+drop of 4,547% on VSS. The grid script therefore carries every strap that ends within
+0.6 um of a rail of its own net on to that rail, with the rail's via stack from M1 to
+M5, as pdngen's first build had it.
+
 Utilization at the top is the top's standard-cell area over its placeable area, which
 is the core less the tiles, the SRAMs, their halos and the channels. At the tile it is
 the tile's standard-cell area over its core. Both are measured by the project's own
@@ -341,10 +349,10 @@ is M3 in the east region, where the SRAMs obstruct M1 to M4 and only the lane is
 
 With the west column raised, the budget has a region more, the south passage under that
 column (0 to 17.9 um), which the tap bus and the strip's nets cross from the lane. On
-the routed layout of the passage (run record South passage under the west SRAM column)
-its cut holds 489 nets on 1,112 horizontal tracks: M2 104 of 462 (0.23), M4 198 of 371
-(0.53) and M6 187 of 279 (0.67). The router left no marker in it. The south channel's
-M6 there reads 149 of 169 (0.88).
+the routed layout of commit 282efc5 (run record South passage under the west SRAM column)
+its cut holds 516 nets on 1,112 horizontal tracks: M2 120 of 462 (0.26), M4 215 of 371
+(0.58) and M6 181 of 279 (0.65). The router left no marker in it. The south channel's
+M6 there reads 151 of 169 (0.89).
 
 The tile row's cut falls in the 2.16 um channel between ``u_tile3`` and ``u_tile4``, the
 cut of item R7 of the design review. M2 and M4 there end at the tiles on both sides, so
