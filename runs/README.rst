@@ -371,3 +371,36 @@ The record of each run is in the file that the last column names.
      - 3,991 / 1,724 / 1,611 markers; extraction stopped on the first two
      - not read
      - top_edge_arrays.rst
+   * - south passage under the west SRAM column, tap bank on the east column
+     - eade72e (sign-off at b190d09)
+     - top
+     - final (sign-off)
+     - -85.5
+     - -5,733 (281 ends)
+     - -13.8 (SS, 11 ends), -8.1 (FF, 23 ends)
+     - 0 (global route)
+     - 1,412 markers (route stage), 73 shorts
+     - 4,941.6
+     - top_south_passage.rst
+   * - the strips' edge rails carried on to the straps
+     - 282efc5
+     - top
+     - final (sign-off)
+     - -134.3
+     - -8,142 (307 ends)
+     - -7.1 (TT, 2 ends), -8.9 (FF, 45 ends); passes at SS
+     - 0 (global route)
+     - 1,418 markers (route stage), 66 shorts
+     - 5,086.9
+     - top_south_passage.rst
+   * - trials: estimate capacitance, setup margin, port buffers at pins, reset pin, grid halo
+     - changes not landed
+     - top
+     - placement to route
+     - -3,321.8 (placed) / -138.0 (route) / -367.5 (tree) / -68.2 (placed) / not run
+     - see record
+     - see record
+     - not read
+     - not read
+     - not read
+     - top_south_passage.rst
