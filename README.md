@@ -17,15 +17,17 @@ register port and nine SRAMs around them.
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
-commits `f527e1d` and `31271aa`: a second via array at the edge of the M8 straps where
-the tiles and the tap bank draw their current, and the buffers that global placement
-put between the tiles' result pins and their output buffers cut out (run record "Edge
-arrays in the top grid, and the tiles' result chains"). `make signoff RECORD=--record`
-ran on it at commit `f99ca85`: SIGNOFF PASS at `xtc_tile`, and SIGNOFF OPEN at
-`xtc_top` with 23 checks passed and routing, drc, lvs, slack, clocks and electrical open,
-each under its pending row; `runs/signoff.csv` holds that run's figures. The top's
-static drop now passes. Tile figures come from the release run and the whole run, top
-figures from the whole run on the layout of `f527e1d` and `31271aa`, unless a row says
+commit `282efc5`: the west SRAM column starts above the tile row's south edge, so that
+the tap bus leaves the lane under it, the tap bank stands on the east column, and the
+grid carries the strips' straps on to their edge rails (run record "South passage under
+the west SRAM column"). `make signoff RECORD=--record` ran at commit `b190d09` (SIGNOFF
+PASS at `xtc_tile`; the top's layout there still lacked the edge rails' vias), and the
+sign-off command ran again on the top with `--record` at commit `282efc5`, with the
+tile unchanged: SIGNOFF OPEN at `xtc_top`, 23 checks passed and routing, drc, lvs,
+slack and electrical open, each under its pending row. `runs/signoff.csv` holds the
+figures of these runs, and the own checks ran on the final layouts of `282efc5`. The
+clocks check now passes at the top. Tile figures come from the release run and the
+whole run, top figures from the run on the layout of `282efc5`, unless a row says
 otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 | target | specification | measured | source |
@@ -40,17 +42,17 @@ otherwise. RTL freeze is declared at commit `bf315ec` (below).
 | mutants caught | 29 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -140.4 ps, 935 ends; -19.6 ps at TT (5 ends), passes at FF; outputs -89.8 ps (7 ends) (open; -178.0 on the layout of `b461ec6`) | sign-off `slack` |
-| hold slack, top | 0 | -7.9 ps at SS (5 ends), -2.1 ps at FF (3 ends) (open; passed at SS and -2.8 ps at FF on `b461ec6`) | sign-off `slack` |
-| flat timing, both levels' final netlists | 0 | setup -129.4 ps (SS), passes at FF; hold passes (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 70.9 ps at SS, 56.0 at TT, 49.2 at FF | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: 39.9 ps (13 of 2,333 registers over, the feedback group at SS; open) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,610 markers after the route stage, 3,206 in both reports (open) | route check |
-| power, workload run at TT | reported | tile 18.5 mW, top 256.1 mW with its tiles | sign-off `power` |
-| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.45% VDD, 1.42% VSS (2.55% and 2.35% on `b461ec6`) | sign-off `ir` |
+| setup slack at SS, top | 0 | -134.3 ps, 307 ends (TNS -8.1 ns); passes at TT and FF; outputs -68.4 ps (3 ends) (open; -140.4 ps over 935 ends on the layout of `f527e1d` and `31271aa`) | sign-off `slack` |
+| hold slack, top | 0 | passes at SS; -7.1 ps at TT (2 ends), -8.9 ps at FF (45 ends) (open; -7.9 ps at SS and -2.1 ps at FF before) | sign-off `slack` |
+| flat timing, both levels' final netlists | 0 | setup -77.8 ps (SS), passes at FF; hold passes (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 74.4 ps at SS, 51.0 at TT, 39.3 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, the feedback group 18.1 ps at SS (36.6 ps before) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,418 markers after the route stage, 2,865 in both reports (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 256.6 mW with its tiles | sign-off `power` |
+| static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.36% VDD, 1.42% VSS | sign-off `ir` |
 | SLVT share | at most 28% | tile 5.5%, top 7.6% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.1% at the floorplan, 64.5% placed, 69.3% final (open) | floorplan and route checks |
+| utilization, top | 62% | 50.1% at the floorplan, 64.0% placed, 70.3% final (open) | floorplan and route checks |
 | aspect of the die | about 1.25:1 | 307.71 x 222.21 um, 1.385:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.27 um | floorplan check |
 | scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
@@ -81,34 +83,34 @@ port of the top and at every tile output, the hand-off view checks (`make check-
 their results are in the integration notes), the listing of timing exceptions on tap,
 valid and swap nets (none), the top's track budget (`make track-budget`, in the plan),
 the register bridge's power-up states, the tile pitch on the top's routing grid, the
-skew across the tiles and the top, and the top's static drop (sign-off `ir` passes).
+skew across the tiles and the top, the top's static drop (sign-off `ir` passes), and
+the top's clocks (port groups within 32 ps of their mean, clock slew; sign-off `clocks`
+passes).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 140.4 ps (935 ends), at TT by 19.6 ps, the outputs
-  by 89.8 ps, and hold by 7.9 ps at SS (5 ends) and 2.1 ps at FF (3 ends) (sign-off).
-  The worst paths now run from the live tap set into the tap pins of tiles 0 and 1,
-  because two thirds of the tap sets sit in the lane between the SRAM columns, 250 um
-  from tile 0. The tiles' result pins no longer drive a long wire to a buffer of the
-  placement's (run record "Edge arrays in the top grid, and the tiles' result chains").
-  The ECO stage ran no repair round on this route, since its repair refuses a route
-  with 1,588 markers.
-- Top routing: 1,610 router markers after the route stage, 1,356 of them at the SRAMs'
-  M4 pins (spacing to the abstract's obstruction between the pin holes, and the
-  macros' own supply stripes beside their pins; R11 of the design review) and 137
-  along the tiles' south edges; 95 shorts in the GDS.
-- Slew at 384 pins (SS) on long nets of the top's own logic and the tiles' result
-  nets, clock slew of 90.9 ps at TT at tap_load, and the feedback port group off its
-  mean by up to 39.9 ps at SS (sign-off) and 36.6 ps (skew check).
+- Top timing: setup at SS misses by 134.3 ps (307 ends), the outputs by 68.4 ps, and
+  hold by 7.1 ps at TT (2 ends) and 8.9 ps at FF (45 ends) (sign-off). The worst paths
+  now run from the sample inputs on the west edge to their registers along the north
+  strip, and from tiles 0 to 2 into the result registers. The tap bus, the worst class
+  before, leaves the lane under the west SRAM column and misses by 34 ps at most at the
+  route stage. The ECO stage ran its repair rounds and undid each, since each round's
+  route added markers at the SRAM pins.
+- Top routing: 1,418 router markers after the route stage; of the route report's 1,450,
+  1,259 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between the pin
+  holes, and the macros' own supply stripes beside their pins; R11 of the design
+  review) and 104 along the tiles' south edges; 66 shorts in the GDS.
+- Slew at 309 pins (SS) on long nets of the top's own logic and the tiles' result nets.
 - The register file's decodes act on their power-up values when a compute reset ends
   before the configuration reset has acted (seed 62 of reset_start; read from the RTL).
-- The die's aspect (1.385:1); the top's placed and final utilization (64.5% and 69.3%).
-- The top's drc check, on the 143 windows of the die that the deck drew, fails 6 rules
-  (3 of 9 items pass), all on the router's markers: 47 in all, spacing on M4 to M7 and
-  V5 and V6 along the tiles' south edges and at the SRAM pins.
+- The die's aspect (1.385:1); the top's placed and final utilization (64.0% and 70.3%).
+- The top's drc check, on the 143 windows of the die that the deck drew, fails 4 rules
+  (3 of 7 items pass), all on the router's markers along the tiles' south edges: 21 in
+  all, spacing on M4, M5 and M6 and V5.
 
-`make signoff` therefore fails: the top's sign-off stays open, and the own skew (one
-port group) and view checks fail on the final layouts.
+`make signoff` therefore fails: the top's sign-off stays open, and the own view check
+fails on the final layouts (the inputs' differences with the constraints' driver, and
+the tile's GDS 23 nm past its outline, both listed).
 
 ## Release 1.0
 
