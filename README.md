@@ -23,10 +23,12 @@ grid carries the strips' straps on to their edge rails (run record "South passag
 the west SRAM column"). `make signoff RECORD=--record` ran at commit `b190d09` (SIGNOFF
 PASS at `xtc_tile`; the top's layout there still lacked the edge rails' vias), and the
 sign-off command ran again on the top with `--record` at commit `282efc5`, with the
-tile unchanged: SIGNOFF OPEN at `xtc_top`, 23 checks passed and routing, drc, lvs,
-slack and electrical open, each under its pending row. `runs/signoff.csv` holds the
-figures of these runs, and the own checks ran on the final layouts of `282efc5`. The
-clocks check now passes at the top. Tile figures come from the release run and the
+tile unchanged: 23 checks passed at `xtc_top`, and routing, drc, lvs, slack and
+electrical are open, each under its pending row. That run ended SIGNOFF FAIL only on
+the clocks check's pending row, which had nothing left to cover. The row is gone, and
+the clocks check run alone at commit `09b2884` passes (16 of 16 items), so the top
+stands at SIGNOFF OPEN. `runs/signoff.csv` holds the figures of these runs, and the own
+checks ran on the final layouts of `282efc5`. Tile figures come from the release run and the
 whole run, top figures from the run on the layout of `282efc5`, unless a row says
 otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
