@@ -13,9 +13,9 @@ register port.
 Every figure below is read from the layouts, the views or the constraints. Top figures
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
 ``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, that of
-commit ``1cb319c`` or that of commit ``b461ec6``, the top's present layout of record.
-The outline, the pins and the supply pins are those of commit ``1cb319c``, and the
-layout of commit ``b461ec6`` keeps them. No layout of the top is signed off (timing, routing and drop are
+commit ``1cb319c``, that of commit ``b461ec6`` or that of commit ``282efc5``, the top's
+present layout of record. The outline, the pins and the supply pins are those of commit
+``1cb319c``, and the later layouts keep them. No layout of the top is signed off (timing, routing and drop are
 open, as the README lists), so its figures describe the block as it stands, not as it
 will be handed off.
 
@@ -72,7 +72,8 @@ and 2.35%, most at the tiles' middles. The layout of commits ``f527e1d`` and
 ``31271aa`` adds a second array where the tiles and the tap bank draw their current
 and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its share,
 with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.71% in
-all. The analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank,
+all. The layout of commit ``282efc5``, with the west SRAM column raised, drops 1.36% on
+VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's). The analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank,
 above the specification's 3 mW and 1 mW.
 
 Clocks and timing
@@ -114,7 +115,9 @@ at SS lie between 483.0 ps (``out_data``) and 513.2 ps (``fb_data``), 113.6 ps f
 ``cfg_clk``, and three groups stand off their means by up to 57.1 ps (the sign-off's
 clocks check, ``fb_data_q[152]`` at SS), so the window at those ports is narrower than
 the budgets suggest. On that of commit ``b461ec6`` only the feedback group stands off
-its mean by more than 32 ps (39.3 ps at SS in the clocks check).
+its mean by more than 32 ps (39.3 ps at SS in the clocks check). On that of commit
+``282efc5`` every group keeps within 32 ps (the feedback group 18.1 ps at SS in the
+skew check), and the clocks check passes.
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
