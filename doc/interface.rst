@@ -354,8 +354,9 @@ two-stage synchronizer.
 
 ``cfg_clk`` side, in each cycle outside its reset:
 
-- idle: if ``reg_req`` is high and has been seen low since the last reset, it captures
-  ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises the request level;
+- idle: if ``reg_req`` is high and was low in an earlier cycle, counting from the last
+  cycle in reset, it captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises the
+  request level;
 - waiting: when the synchronized acknowledge level is high, it raises ``reg_ack`` and
   loads ``reg_rdata`` from the ``clk`` side's read data;
 - acknowledged: when ``reg_req`` is low, it drops the request level;
@@ -368,6 +369,9 @@ two-stage synchronizer.
 - the register file acts when the synchronized request is high, the acknowledge level is
   low, no access is in progress, the compute domain is outside reset, and, for SAVED, the
   tap bank is free;
+- a request that meets these conditions in a cycle in which the compute domain is in
+  reset is refused: the acknowledge level rises at the end of that cycle with zero read
+  data, and nothing acts;
 - a write completes in its action cycle and a read in the next cycle. A read returns
   the value in its action cycle, or for SAVED, and for CAP_LOW or CAP_HIGH outside a
   capture or fit, the SRAM word addressed then. The acknowledge level rises after
@@ -393,9 +397,14 @@ Compute reset (``rst_n``), minimum 4 ``clk`` cycles:
   values, and a running capture, fit or load stops;
 - the tiles load the identity live set in the first cycle after the reset;
 - ``rx_out`` and ``out_data`` are not affected;
-- the register port keeps working. A request that reaches the register file during the
-  reset waits, and acts in the first cycle after it. ``reg_ack`` is never cleared by
-  this reset.
+- the register port keeps answering but acts on nothing. A request that reaches the
+  register file during the reset is refused, as the section on the register port says,
+  so the master gets ``reg_ack`` (with ``reg_rdata`` zero) and the access has no
+  effect. A request whose synchronized level first rises in the cycle after the reset
+  acts as usual. ``reg_ack`` is never cleared by this reset.
+
+The ``clk`` side cannot tell a request raised during the compute reset from a request
+level that powered up high before the configuration reset has acted, so neither acts.
 
 Configuration reset (``cfg_rst_n``), minimum 3 ``cfg_clk`` cycles:
 
@@ -408,14 +417,22 @@ Configuration reset (``cfg_rst_n``), minimum 3 ``cfg_clk`` cycles:
   can be after the reset ends. A request that acted before it was cancelled is complete
   but not acknowledged. Its address and data stay stable throughout, so a cancelled
   request never acts on changed inputs;
-- after the reset ends, a request is taken only once ``reg_req`` has been seen low, so a
-  master that keeps ``reg_req`` high through the reset is not served until it drops it;
+- after the reset ends, a request is taken only if ``reg_req`` was low in the last cycle
+  in reset or in a later cycle, so a master that keeps ``reg_req`` high through the
+  reset is not served until it drops it. ``reg_req`` is raised no earlier than the first
+  cycle outside the reset, two ``cfg_clk`` cycles after ``cfg_rst_n`` is first
+  presented high; a request raised earlier counts as kept through the reset;
 - the compute domain is not affected.
 
-A cancelled or unacknowledged write leaves the master unsure whether it acted. A master
-can read the register back (or STATUS.swaps for a swap) to find out. Resets of both
-domains together act as each alone. The ``clk`` side of the bridge is never reset by
-``rst_n``, and the configuration reset reaches it only through the handshake.
+A cancelled or unacknowledged write leaves the master unsure whether it acted, and a
+refused one has not acted. A master can read the register back (or STATUS.swaps for a
+swap) to find out. Resets of both domains together act as each alone. ``rst_n`` never
+clears the levels of the bridge's ``clk`` side, and the configuration reset reaches it
+only through the handshake.
+
+After power-up both resets are applied at their minimum lengths or longer, together or
+one after the other in either order. Once both have ended, every register holds its
+reset value and no register has acted without a request on the port.
 
 Test
 ----

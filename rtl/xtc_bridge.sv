@@ -3,7 +3,9 @@
 // raises a request level, which the clk side synchronizes, acts on once and
 // answers with an acknowledge level. The clk side also returns a seen level,
 // so that a configuration reset can cancel a request that has not acted and
-// go back to idle only once the clk side has let go of it.
+// go back to idle only once the clk side has let go of it. A request that the
+// clk side sees while the compute domain is in reset is acknowledged without
+// acting.
 module xtc_bridge (
   // configuration side
   input  logic        cfg_clk,
@@ -17,6 +19,7 @@ module xtc_bridge (
 
   // compute side
   input  logic        clk,
+  input  logic        compute_reset,
   output logic        request,
   output logic        request_write,
   output logic [9:0]  request_address,
@@ -78,7 +81,9 @@ module xtc_bridge (
   // stay stable until the clk side has let go.
   always_ff @(posedge cfg_clk) begin
     if (cfg_in_reset) begin
-      armed   <= 1'b0;
+      // A request raised in the first cycle outside the reset is taken, since
+      // reg_req was low in the last cycle in reset.
+      armed   <= ~reg_req;
       ack_q   <= 1'b0;
       rdata_q <= '0;
       case (state)
@@ -161,6 +166,7 @@ module xtc_bridge (
   // clk side
   logic request_synced;
   logic in_progress;
+  logic refused;
 
   xtc_sync u_request_to_clk (
     .clk (clk),
@@ -178,19 +184,23 @@ module xtc_bridge (
 
   assign request = request_synced & ~acknowledge & ~in_progress;
 
+  // A request level that powers up high cannot be told from one raised during
+  // the compute reset, so neither acts: the reset answers it with zero data.
+  assign refused = request & compute_reset;
+
   // Cleared by the handshake alone, never by the compute reset. A write
   // completes in its action cycle and a read in the next one.
   always_ff @(posedge clk) begin
     seen        <= request_synced;
     in_progress <= action & ~request_write;
-    if (in_progress || (action && request_write)) begin
+    if (in_progress || (action && request_write) || refused) begin
       acknowledge <= 1'b1;
     end else if (!request_synced) begin
       acknowledge <= 1'b0;
     end
     if (in_progress) begin
       read_hold <= read_data;
-    end else if (action) begin
+    end else if (action || refused) begin
       read_hold <= '0;
     end
   end

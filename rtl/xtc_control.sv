@@ -100,6 +100,7 @@ module xtc_control
     .reg_ack         (reg_ack),
     .reg_rdata       (reg_rdata),
     .clk             (clk),
+    .compute_reset   (compute_reset),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),

@@ -73,8 +73,9 @@ module xtc_reg_file
 
   // address decode
   // The held request is stable from before the synchronized request rises
-  // until the handshake closes. Its decode is registered while no request is
-  // seen and holds while one is, so it is valid whenever the request is.
+  // until the handshake closes. Its decode is registered in reset and while no
+  // request is seen, and holds while one is, so it is valid whenever the
+  // request is.
   logic [4:0]       window_index;
   logic             in_window;
   logic             select_id;
@@ -96,7 +97,7 @@ module xtc_reg_file
   assign in_window    = window_index < 5'(WORDS);
 
   always_ff @(posedge clk) begin
-    if (!request) begin
+    if (!request || compute_reset) begin
       select_id          <= request_address == 10'h000;
       select_ctrl        <= request_address == 10'h001;
       select_fb_delay    <= request_address == 10'h002;
@@ -169,7 +170,7 @@ module xtc_reg_file
   logic swap_command_q;
 
   always_ff @(posedge clk) begin
-    if (!request) begin
+    if (!request || compute_reset) begin
       swap_command_q <= request_write & request_address == 10'h004 & request_data[2];
     end
   end
