@@ -29,11 +29,28 @@ set_load 4 [all_outputs]
 set compute [at_mean_arrival clk]
 set config [at_mean_arrival cfg_clk]
 
-# every port on the tester's budget, the register port on cfg_clk
-set compute_inputs [get_ports {rst_n in_valid in_data[*] fb_valid fb_data[*] rx_in[*] scan_en test_mode scan_in[*]}]
-set compute_outputs [get_ports {out_valid out_data[*] rx_out[*] scan_out[*]}]
-set config_inputs [get_ports {cfg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
-set config_outputs [get_ports {reg_ack reg_rdata[*]}]
+# every port on the tester's budget
+# The register port and the ports of chain 48, the top's first own chain,
+# count from cfg_clk, on which that chain shifts; all others from clk.
+set compute_scan_in {}
+set compute_scan_out {}
+# Some readers escape the brackets of bus bits in port names, so the names
+# are compared with the escapes taken out.
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [string map {\\ {}} [get_name $port]]
+  if {$name in {scan_in[48] scan_out[48]}} {
+    continue
+  }
+  if {[string match scan_in* $name]} {
+    lappend compute_scan_in $port
+  } else {
+    lappend compute_scan_out $port
+  }
+}
+set compute_inputs [concat [get_ports {rst_n in_valid in_data[*] fb_valid fb_data[*] rx_in[*] scan_en test_mode}] $compute_scan_in]
+set compute_outputs [concat [get_ports {out_valid out_data[*] rx_out[*]}] $compute_scan_out]
+set config_inputs [get_ports {cfg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*] scan_in[48]}]
+set config_outputs [get_ports {reg_ack reg_rdata[*] scan_out[48]}]
 set_input_delay {*}$compute -max 2000 $compute_inputs
 set_input_delay {*}$compute -min 0 $compute_inputs
 set_output_delay {*}$compute -max 2000 $compute_outputs
@@ -50,7 +67,8 @@ set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 
 # clock crossings
 # Every path between clk and cfg_clk ends on a synchronizer's first stage, and
-# no chain crosses, so each keeps a bound of one shift cycle and no hold check.
+# no chain or chain port crosses, so each keeps a bound of one shift cycle and
+# no hold check.
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_max_delay 5000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

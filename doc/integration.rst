@@ -138,7 +138,8 @@ ports                                        clock    input   output
 ============================================ ======== ======= =======
 
 In scan shift both clocks run at 5 ns, and every port is budgeted at 2 ns of the cycle
-(``reg_*`` and ``cfg_rst_n`` against ``cfg_clk``, all others against ``clk``). ``scan_en`` and ``test_mode`` are held at 0 in functional mode
+(``reg_*``, ``cfg_rst_n``, ``scan_in[48]`` and ``scan_out[48]`` against ``cfg_clk``, all
+others against ``clk``). ``scan_en`` and ``test_mode`` are held at 0 in functional mode
 and at 1 in shift, and the constraints time each mode under that case analysis.
 
 The resets and the crossings between the two clocks carry the only timing exceptions.
