@@ -176,9 +176,6 @@ chains     clock     flops each   ports
 49 to 61   clk       471 or 472   ``scan_*[61:49]``
 ========== ========= ============ =================
 
-Note that the top's chain on ``cfg_clk`` is its first (48), not its last as the
-interface specification says.
-
 Views
 -----
 

@@ -46,7 +46,7 @@ scan_out[61:0] out             scan chain outputs
 ============== ===== ========= ============================================================
 
 The scan chains are 48 tile chains (``scan_in[6P + i]`` is chain ``i`` of tile ``P``)
-and 14 chains of the top (13 on ``clk``, then one on ``cfg_clk``). They are stitched after placement, so in the RTL
+and 14 chains of the top (one on ``cfg_clk``, then 13 on ``clk``). They are stitched after placement, so in the RTL
 ``scan_out`` is zero and ``scan_in`` is unread.
 
 Vector format
@@ -134,7 +134,7 @@ of the action cycle.
 ======= =========== ==== =========== ==================================================
 address name        kind reset       contents
 ======= =========== ==== =========== ==================================================
-0x000   ID          RO   0x58544300  bits 3:0 hold T
+0x000   ID          RO   0x58544303  bits 3:0 hold T
 0x001   CTRL        RW   0x00000080  control fields below
 0x002   FB_DELAY    RW   0           bits 9:0: feedback vectors skipped after arming
 0x003   MONITOR     RW   3           bits 1:0: the pair that the monitor receiver sends
@@ -188,7 +188,8 @@ bits   field          meaning
 6      capture_valid  a complete capture is held
 8      refused        a command was refused (sticky)
 9      fit_done       a fit has written its result (sticky)
-23:16  swaps          swaps since reset, modulo 256
+23:16  swaps          swaps since reset, modulo 256; a swap command in the cycle of the
+                      automatic swap counts with it as one
 ====== ============== ==================================================================
 
 A write of 1 to STATUS bit 8 or 9 clears that flag. If a flag is set and cleared in the
@@ -278,8 +279,9 @@ pass gets the next cycle (a gap), and the following step starts one cycle later.
 
 In cycle ``R + 1``, a swap acts if CTRL.auto is 1. If CTRL.loop is 1 in ``R + 1``,
 CTRL.pair advances (0 to 1, 1 to 2, 2 to 0) and MONITOR is set to 3 at the end of
-``R + 1``, and a new capture starts in ``R + 2``. In every cycle in which CTRL.loop is
-1, no capture, fit or load is busy and the cycle is not an ``R + 1``, a capture starts.
+``R + 1``, and a new capture starts in ``R + 2`` if CTRL.loop is still 1 then. In every
+cycle in which CTRL.loop is 1, no capture, fit or load is busy and the cycle is not an
+``R + 1``, a capture starts.
 Setting CTRL.loop thus starts the loop in the cycle after the write. When a capture completes with CTRL.loop at 1 in ``cc``, the fit starts in
 ``cc + 1``. Clearing CTRL.loop lets a running capture or fit finish, with its swap, and
 the loop then stops.
