@@ -46,14 +46,15 @@ passage under the raised west SRAM column.
        already took, so the master retries and a swap runs twice.
      - high
      - Request, address and data are captured in ``cfg_clk`` flops; the reset cancels
-       what has not acted, and a new request waits until ``reg_req`` was seen low.
+       what has not acted, and a new request is taken only if ``reg_req`` was low in the
+       last cycle in reset or later.
      - run reset_config, in each ``cfg_clk`` cycle of a write and a read
    * - DR5
      - A compute reset clears the acknowledge level while it is still crossing, which
        puts the port one transfer out of step.
      - high
-     - The ``clk`` side of the handshake is never reset by ``rst_n``, which only blocks
-       new actions.
+     - The ``clk`` side of the handshake is never cleared by ``rst_n``. A request seen
+       during the compute reset is refused (acknowledged with zero data, nothing acts).
      - runs reset_compute and reset_both
    * - DR6
      - A capture during a pass overwrites the data being fitted, and a saved-set access

@@ -155,9 +155,13 @@ Resets
 
 ``rst_n`` and ``cfg_rst_n`` are asynchronous, active low, and synchronized inside the
 block. The minimum lengths are 4 ``clk`` cycles and 3 ``cfg_clk`` cycles, with both
-clocks running. After power-up both must be asserted. A configuration reset during a
-register transfer may cancel it, as the interface specification says, so software
-should read back after such a reset.
+clocks running. After power-up both must be asserted, in either order, and the master
+keeps ``reg_req`` low until the first cycle outside the first configuration reset. A
+configuration reset during a register transfer may cancel it, and a request that
+reaches the compute domain during a compute reset is refused (acknowledged with zero
+data, without acting), as the interface specification says. Software should therefore
+read back after a configuration reset, and program the block again after a compute
+reset.
 
 Test
 ----

@@ -371,9 +371,10 @@ two-stage synchronizer.
 - the register file acts when the synchronized request is high, the acknowledge level is
   low, no access is in progress, the compute domain is outside reset, and, for SAVED, the
   tap bank is free;
-- a request that meets these conditions in a cycle in which the compute domain is in
-  reset is refused: the acknowledge level rises at the end of that cycle with zero read
-  data, and nothing acts;
+- a request whose synchronized level is high, with the acknowledge level low and no
+  access in progress, in a cycle in which the compute domain is in reset is refused,
+  whatever the tap bank is doing: the acknowledge level rises at the end of that cycle
+  with zero read data, and nothing acts;
 - a write completes in its action cycle and a read in the next cycle. A read returns
   the value in its action cycle, or for SAVED, and for CAP_LOW or CAP_HIGH outside a
   capture or fit, the SRAM word addressed then. The acknowledge level rises after
@@ -426,15 +427,19 @@ Configuration reset (``cfg_rst_n``), minimum 3 ``cfg_clk`` cycles:
   presented high; a request raised earlier counts as kept through the reset;
 - the compute domain is not affected.
 
-A cancelled or unacknowledged write leaves the master unsure whether it acted, and a
-refused one has not acted. A master can read the register back (or STATUS.swaps for a
-swap) to find out. Resets of both domains together act as each alone. ``rst_n`` never
-clears the levels of the bridge's ``clk`` side, and the configuration reset reaches it
-only through the handshake.
+A cancelled or unacknowledged write leaves the master unsure whether it acted. A refused
+write has not acted, but its acknowledge looks like that of one that did. A master can
+read the register back (or STATUS.swaps for a swap) to find out, and after a compute
+reset it writes again what it needs, SAVED included. Resets of both domains together
+act as each alone. ``rst_n`` never clears the levels of the bridge's ``clk`` side or its
+read data, and the configuration reset reaches it only through the handshake.
 
 After power-up both resets are applied at their minimum lengths or longer, together or
-one after the other in either order. Once both have ended, every register holds its
-reset value and no register has acted without a request on the port.
+one after the other in either order, with ``reg_req`` low until the first cycle outside
+the first configuration reset. Once both have ended, every register holds its reset
+value, SAVED and the capture SRAMs hold unknown words until they are written, and
+``reg_ack`` is low. From the first cycle in which the compute domain is in reset,
+nothing acts without a request on the port.
 
 Test
 ----

@@ -119,11 +119,16 @@ until the handshake has closed, so the ``clk`` side never samples a changing bus
 
 Three reset rules keep the port in step. The ``clk`` side of the handshake is never
 cleared by ``rst_n``, because a cleared acknowledge while the level is still crossing
-would put the port a transfer out of step; ``rst_n`` only blocks new actions. A
-configuration reset cancels a request that has not acted yet, but holds the request
-level until the ``clk`` side has seen it and drops it only then, so that it knows the
-``clk`` side has let it go. After the reset a request is taken only once ``reg_req`` has
-been seen low. The minimum reset lengths are 4 ``clk`` cycles and 3 ``cfg_clk`` cycles,
+would put the port a transfer out of step. ``rst_n`` stops every action instead: a
+request that the ``clk`` side sees while the compute domain is in reset is refused, with
+the acknowledge level raised and zero read data. The bridge's request level and held
+request have no reset of their own, so a level that powers up high looks exactly like a
+request raised during the compute reset, and refusing both is what keeps a power-up
+state from writing a register in either order of the two resets. A configuration reset
+cancels a request that has not acted yet, but holds the request level until the ``clk``
+side has seen it and drops it only then, so that it knows the ``clk`` side has let it
+go. After the reset a request is taken only if ``reg_req`` was low in the last cycle in
+reset or later, so a request raised in the first cycle outside the reset is served. The minimum reset lengths are 4 ``clk`` cycles and 3 ``cfg_clk`` cycles,
 enough for the two-flop synchronizers and one cycle in reset. The bridge finishes a
 cancellation on its own after the reset ends and takes no request until it has.
 

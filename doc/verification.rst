@@ -52,46 +52,53 @@ given in cycle 0.
 Runs
 ----
 
-=============== ========================================================================
-run             what it covers
-=============== ========================================================================
-workload        24 valid cycles in 25 with the loop running, random samples and
-                ``rx_in``; ``FIGURE subcarrier_gsps``, ``FIGURE latency_cycles``, and the
-                activity for power
-swap            a register swap mid-stream with irregular gaps, and a swap back;
-                ``FIGURE swap_latency_cycles``
-learn_k4        the loop on pair 0 at k = 4, loop delay 40 and FB_DELAY 38, automatic
-                swap, then the loop waits for the monitor on pair 1;
-                ``FIGURE lms_cycles_per_tap`` from PASS_CYCLES
-learn_k15       a manual capture and fit of pair 2 at k = 15 with loop delay 100
-fit_conflicts   capture, fit and load commands during a fit (refused), SAVED accesses
-                that wait for the gap, a swap and a capture read during a fit
-registers       every register and window, reset values, field rules, write-1-to-clear,
-                unmapped addresses, load of the saved set, capture read-back; each
-                PENDING and LIVE word is read as a random value and as its complement
-gaps            long gaps, valid in every cycle, single vectors, phase 0 across gaps,
-                random taps with the rounding ties and saturation, a set that reaches
-                chosen compressor and recode terms, and sets with large digits in
-                every tap
-arm_phases      25 captures, one armed from each phase of the 25-cycle valid pattern,
-                each read back
-reset_compute   ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``
-                cycle of a register transfer, during a capture and a fit, an access
-                in the first cycle after it, and capture reads held back by it
-reset_config    ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cycle of a
-                write and of a read, with the master dropping or holding ``reg_req``, a
-                request waiting on the compute reset or on a fit, and an access in the
-                first cycle after it
-reset_both      both resets together at their minimum lengths from the power-up state,
-                in mid-traffic and in each ``cfg_clk`` cycle of a write with the master
-                dropping or holding ``reg_req``, and an access right after
-reset_start     both resets at their minimum lengths from time 0 and from random register
-                values, a read raised in the first cycle with ``cfg_rst_n`` high (not
-                taken), each reset alone at its minimum length in mid-traffic, a write
-                held back by the compute reset that acts in the first cycle after it, and
-                reads raised in the first and second cycles outside the configuration
-                reset (only the second is taken)
-=============== ========================================================================
+================ ========================================================================
+run              what it covers
+================ ========================================================================
+workload         24 valid cycles in 25 with the loop running, random samples and
+                 ``rx_in``; ``FIGURE subcarrier_gsps``, ``FIGURE latency_cycles``, and the
+                 activity for power
+swap             a register swap mid-stream with irregular gaps, and a swap back;
+                 ``FIGURE swap_latency_cycles``
+learn_k4         the loop on pair 0 at k = 4, loop delay 40 and FB_DELAY 38, automatic
+                 swap, then the loop waits for the monitor on pair 1;
+                 ``FIGURE lms_cycles_per_tap`` from PASS_CYCLES
+learn_k15        a manual capture and fit of pair 2 at k = 15 with loop delay 100
+fit_conflicts    capture, fit and load commands during a fit (refused), SAVED accesses
+                 that wait for the gap, a swap and a capture read during a fit
+registers        every register and window, reset values, field rules, write-1-to-clear,
+                 unmapped addresses, load of the saved set, capture read-back; each
+                 PENDING and LIVE word is read as a random value and as its complement
+gaps             long gaps, valid in every cycle, single vectors, phase 0 across gaps,
+                 random taps with the rounding ties and saturation, a set that reaches
+                 chosen compressor and recode terms, and sets with large digits in
+                 every tap
+arm_phases       25 captures, one armed from each phase of the 25-cycle valid pattern,
+                 each read back
+reset_compute    ``rst_n`` alone at its minimum length in mid-traffic, in each ``clk``
+                 cycle of a register write and around the action of a SAVED read,
+                 during a capture and a fit, and around capture reads
+reset_config     ``cfg_rst_n`` alone at its minimum length in each ``cfg_clk`` cycle of a
+                 write and of a read, with the master dropping or holding ``reg_req``, a
+                 write refused by a compute reset and one that acts just after it (both
+                 cancelled), a request waiting on a fit, a write raised in the first
+                 cycle outside the reset and a read raised in its last cycle
+reset_both       both resets together at their minimum lengths from the power-up state,
+                 in mid-traffic and in each ``cfg_clk`` cycle of a write with the master
+                 dropping or holding ``reg_req``, and a read raised in the first cycle
+                 outside them
+reset_start      both resets from time 0 and from random register values (``rst_n`` low
+                 for 6 cycles and ``cfg_rst_n`` for 3), a read raised while the
+                 configuration domain is still in reset (not taken), the reset values of
+                 MONITOR, STATUS, CTRL, FB_DELAY, CAP_INDEX and the PENDING and LIVE
+                 windows, then each reset alone at its minimum length in mid-traffic with
+                 requests in its last cycle and in the first cycle after it
+reset_start_late ``rst_n`` low for 6 cycles from time 0 and ``cfg_rst_n`` low only after
+                 the compute reset has ended (``cfg_clk`` cycles 2 to 4), from random
+                 register values, and the same reset values
+reset_first_read a read of ID raised in the first cycle outside a minimum-length
+                 configuration reset, with the port idle before it
+================ ========================================================================
 
 Resets
 ------
@@ -99,35 +106,57 @@ Resets
 The resets get the most runs, because a reset can land in any cycle of a transfer
 between the clocks. The table gives the run that covers each case.
 
-================================================== ==========================================
-case                                               run
-================================================== ==========================================
-``rst_n`` alone in mid-traffic                     reset_compute, reset_start
-``cfg_rst_n`` alone in mid-traffic                 reset_config, reset_start
-``rst_n`` in each ``clk`` cycle of a transfer      reset_compute (a write, and a SAVED read
-                                                   around its action)
-``cfg_rst_n`` in each ``cfg_clk`` cycle            reset_config (a write and a read)
-both in each ``cfg_clk`` cycle of a transfer       reset_both (a write)
-an access in the first cycle after ``rst_n``       reset_compute, reset_start
-an access in the first cycles after ``cfg_rst_n``  reset_start, reset_config
-each reset alone at its minimum length             reset_compute, reset_config, reset_start
-both together at their minimum lengths             reset_both, reset_start
-a random start state                               reset_start, from four seeds in the bench
-                                                   and ten in ``make check-reset-start``
-================================================== ==========================================
+======================================================= =====================================
+case                                                    run
+======================================================= =====================================
+``rst_n`` alone in mid-traffic                          reset_compute, reset_start
+``cfg_rst_n`` alone in mid-traffic                      reset_config, reset_start
+``rst_n`` in each ``clk`` cycle of a transfer           reset_compute (a write, and a SAVED
+                                                        read around its action)
+``cfg_rst_n`` in each ``cfg_clk`` cycle                 reset_config (a write and a read)
+both in each ``cfg_clk`` cycle of a transfer            reset_both (a write)
+a request refused in the last cycle of ``rst_n``        reset_compute, reset_config,
+                                                        reset_start
+an access in the first cycle after ``rst_n``            reset_compute, reset_config,
+                                                        reset_start
+a request raised in the last cycle of ``cfg_rst_n``     reset_config, reset_start
+a request raised in the first cycle after ``cfg_rst_n`` reset_first_read, reset_config,
+                                                        reset_both, reset_start
+each reset alone at its minimum length                  reset_compute, reset_config,
+                                                        reset_start, reset_first_read
+both together at their minimum lengths                  reset_both, reset_start
+``cfg_rst_n`` after ``rst_n`` at power-up               reset_start_late
+a random start state                                    reset_start and reset_start_late,
+                                                        from SEVEN_BENCH starts in the bench
+                                                        and CHECK_COUNT in
+                                                        ``make check-reset-start``
+======================================================= =====================================
 
-Note that a request raised in the first cycle outside the configuration reset is not
-taken until the master drops it, since ``reg_req`` has not been seen low outside the
-reset. The earliest request that is taken is raised one cycle later.
+A request that reaches the register file while the compute domain is in reset is
+refused. The master gets ``reg_ack`` with ``reg_rdata`` zero and nothing acts, so a
+refused write leaves the register at its reset value, and a refused read of CTRL or
+MONITOR returns 0 rather than the reset value. The runs place a compute reset so that
+the request's synchronized level first rises either in the last cycle in reset, where
+it is refused, or in the cycle after it, where it acts as usual.
 
-Every other run starts from zeros in the RTL. reset_start is run from random values in
-every register and memory, with the simulator's random initialization (Verilator's
-``+verilator+rand+reset+2`` and a seed, given with the run's plusargs). Seed 1 is one
-of the bench's runs, and seeds 2 to 4 are an extra bench of the top's sign-off
-configuration, which the mutant and coverage checks run. The model starts the bridge
-idle, so the run expects nothing that depends on the state before the resets.
-``make check-reset-start`` runs it again in the project's simulator, with the whole of
-``xtc_top`` started from random values, for seeds 1 to 10.
+The first cycle outside the configuration reset is two ``cfg_clk`` cycles after
+``cfg_rst_n`` is first presented high. A request raised there is served, because
+``reg_req`` was low in the last cycle in reset. A request raised one cycle earlier
+counts as held through the reset and waits until the master drops ``reg_req``. In
+reset_first_read, for example, ``cfg_rst_n`` is low in ``cfg_clk`` cycles 100 to 102,
+the domain is in reset in cycles 102 to 104, and the read of ID raised in cycle 105 is
+acknowledged in cycle 109 with 0x58544303 (T = 3).
+
+Every other run starts from zeros in the RTL. reset_start and reset_start_late are run
+from random values in every register and memory, with the simulator's random
+initialization (Verilator's ``+verilator+rand+reset+2`` and a seed, given with the run's
+plusargs). Seed 1 of reset_start is one of the bench's runs. An extra bench of the top's
+sign-off configuration, which the mutant and coverage checks also run, holds seeds 2 to 4
+of reset_start, EXTRA_LATE of reset_start_late, and reset_first_read. The model starts
+the bridge idle, so these runs expect nothing that depends on the state before the
+resets. ``make check-reset-start`` runs both power-up runs again in the project's
+simulator, with the whole of ``xtc_top`` started from random values, for CHECK_SEEDS.
+SEED_NOTE
 
 Final netlists
 --------------
