@@ -21,7 +21,7 @@ include flow/platform.mk
 LEVELS := xtc_tile xtc_top
 
 .PHONY: all flow handoff synth-tile place-tile views-tile synth-top place-top \
-        check-floorplan-bad check-route-bad pictures FORCE
+        check-floorplan-bad check-route-bad check-route-scan-bad pictures FORCE
 FORCE:
 
 all: flow check-floorplan-tile check-floorplan-top
@@ -240,16 +240,18 @@ check-floorplan-bad:
 	@grep FAIL $(BUILD)/floorplan_bad/check.log
 
 # Route check of a final level: router rules, routed nets, supply pins and
-# overflow once, then setup and hold by mode and corner. Slack items that
-# signoff/pending lists may fail.
+# overflow once, then setup and hold by mode and corner, and the scan ports'
+# clocks in shift. Slack items that signoff/pending lists may fail.
 ROUTE_CHECK = openroad -no_splash -exit flow/check_route.tcl
 ROUTE_MODES := func shift
 ROUTE_CORNERS := SS FF
+ROUTE_LAYOUT_CHECKS := 1
+ROUTE_LOGS ?= $(BUILD)
 PENDING ?= signoff/pending
 
 # $(call route_checks,LEVEL,ENVIRONMENT,FOLDER): one session a mode and corner, failing if any fails
-route_checks = mkdir -p $(3); status=0; layout=1; for mode in $(ROUTE_MODES); do for corner in $(ROUTE_CORNERS); do \
-  log=$(3)/route_$${mode}_$$corner.log; \
+route_checks = mkdir -p $(3); status=0; layout=$(ROUTE_LAYOUT_CHECKS); for mode in $(ROUTE_MODES); do \
+  for corner in $(ROUTE_CORNERS); do log=$(3)/route_$${mode}_$$corner.log; \
   $(call layout_env,$(1)) MODE=$$mode CORNER=$$corner LAYOUT_CHECKS=$$layout PENDING=$(PENDING) $(2) \
     $(ROUTE_CHECK) > $$log 2>&1 || status=1; layout=0; \
   grep -E '^(PASS|FAIL|route check)' $$log; done; done; test $$status = 0
@@ -257,16 +259,36 @@ route_checks = mkdir -p $(3); status=0; layout=1; for mode in $(ROUTE_MODES); do
 check-route-%: $(BUILD)/xtc_%/final.spef
 	@$(call route_checks,xtc_$*,DEF=$(BUILD)/xtc_$*/final.def SPEF=$< ROUTE_LOG=$(BUILD)/xtc_$*/route.log \
 	  DRC_REPORTS=$(BUILD)/xtc_$*/route_drc.rpt \
-	  DRC_ECO_REPORT=$(BUILD)/xtc_$*/eco_drc.rpt SDC_DIR=constraints,$(BUILD)/xtc_$*/check_route)
+	  DRC_ECO_REPORT=$(BUILD)/xtc_$*/eco_drc.rpt SDC_DIR=constraints,$(ROUTE_LOGS)/xtc_$*/check_route)
 	$(call layout_env,xtc_$*) STAGE=final DEF=$(BUILD)/xtc_$*/final.def $(FLOORPLAN_CHECK)
 
+# $(call route_expect,PATTERN,LOG): fails unless the log has a line that matches
+route_expect = grep -qE $(1) $(2) || { echo "expected $(1) in $(2)"; exit 1; }
+
 # The check must fail on a small block with an unrouted net, cells off the
-# supply, no route log, no parasitics and a missed output budget.
+# supply, no route log, no parasitics and a missed output budget, refuse a
+# wildcard pending key and hold an exact one to its own item.
+ROUTE_BAD_LOGS = $(BUILD)/route_bad
 check-route-bad:
 	@! { $(call route_checks,route_bad,DEF=tests/cases/route_bad/route_bad.def \
 	  SPEF=tests/cases/route_bad/missing.spef ROUTE_LOG=tests/cases/route_bad/missing.log \
 	  DRC_REPORTS=tests/cases/route_bad/missing_drc.rpt SDC_DIR=tests/cases/route_bad \
-	  PENDING=tests/cases/route_bad/pending,$(BUILD)/route_bad); }
+	  PENDING=tests/cases/route_bad/pending,$(ROUTE_BAD_LOGS)); }
+	@$(call route_expect,'^FAIL routed_nets: ',$(ROUTE_BAD_LOGS)/route_func_SS.log)
+	@$(call route_expect,'^FAIL pending: route_timing/route_bad/setup/\* ',$(ROUTE_BAD_LOGS)/route_func_SS.log)
+	@$(call route_expect,'^FAIL setup/func/SS: ',$(ROUTE_BAD_LOGS)/route_func_SS.log)
+	@$(call route_expect,'^PASS setup/shift/FF: .* pending$$',$(ROUTE_BAD_LOGS)/route_shift_FF.log)
+
+# The shift constraints of the top from before chain 48's ports were put on
+# cfg_clk must fail the scan port item on the top's final layout.
+ROUTE_SCAN_BAD_LOGS = $(BUILD)/route_scan_bad
+check-route-scan-bad: ROUTE_MODES := shift
+check-route-scan-bad: ROUTE_LAYOUT_CHECKS := 0
+check-route-scan-bad: $(BUILD)/xtc_top/final.spef
+	@! { $(call route_checks,xtc_top,DEF=$(BUILD)/xtc_top/final.def SPEF=$< SDC_DIR=tests/cases/scan_ports_bad \
+	  ROUTE_LOG= DRC_REPORTS=,$(ROUTE_SCAN_BAD_LOGS)); }
+	@$(foreach corner,$(ROUTE_CORNERS),$(call route_expect,'^FAIL scan_ports/shift/$(corner): .*scan_in\[48\] .*scan_out\[48\] ',\
+	  $(ROUTE_SCAN_BAD_LOGS)/route_shift_$(corner).log);)
 
 # Global route of a placed level, a diagnostic of congestion that no later
 # stage reads yet

@@ -40,6 +40,7 @@ LAYOUT = [
     ("floorplan_check_fails", "make check-floorplan-bad"),
     ("flow_top", "make final-top"),
     ("route_top", "make check-route-top"),
+    ("route_scan_check_fails", "make check-route-scan-bad"),
     ("early_top", "make early-top"),
     ("floorplan_top", "make check-floorplan-top"),
     ("equiv_tile", "make equiv-tile"),

@@ -158,9 +158,27 @@ check-flat: $(OWN)/xtc_top/placed.v $(OWN)/xtc_tile/placed.v $(FLAT_SPEF_xtc_top
 	  FLAT_NETLIST=$(OWN)/xtc_top/placed.v FLAT_SDC=constraints/xtc_top.$$mode.sdc FLAT_SPEF=$(FLAT_SPEF_xtc_top) \
 	  FLAT_BLOCK_SPEF="u_tile* $(FLAT_SPEF_xtc_tile)",$(OWN)/flat)
 
+# Final layouts have their clock trees, so their sessions propagate the clocks.
+FLAT_FINAL_CLOCKS := CLOCKS_PROPAGATED=1
+
+# $(call flat_expect,PATTERN,LOGS): fails unless some log has a line that matches
+flat_expect = grep -qE $(1) $(2) || { echo "expected $(1) in $(2)"; exit 1; }
+
+# The check must fail on a path far over the period and on a wildcard pending
+# key, which would cover the case's hold misses, and let an exact key hold its
+# item. On a final layout's sessions it must also fail on hold into a register
+# clocked through a chain of buffers, which passes with ideal clocks.
 check-flat-bad:
 	@! { $(call flat_runs,flat_bad,FLAT_MACRO_LIBS= FLAT_BLOCKS= FLAT_NETLIST=tests/cases/flat_bad/flat_bad.v \
 	  FLAT_SDC=tests/cases/flat_bad/flat_bad.sdc FLAT_SPEF= FLAT_BLOCK_SPEF= PENDING=tests/cases/flat_bad/pending,$(OWN)/flat_bad); }
+	@$(call flat_expect,'^FAIL setup/func/SS: ',$(OWN)/flat_bad/func_SS.log)
+	@$(call flat_expect,'^FAIL pending: flat_timing/flat_bad/hold/\* ',$(OWN)/flat_bad/func_SS.log)
+	@$(call flat_expect,'^FAIL hold/func/SS: ',$(OWN)/flat_bad/func_SS.log)
+	@$(call flat_expect,'^PASS hold/shift/FF: .* pending$$',$(OWN)/flat_bad/shift_FF.log)
+	@! { $(call flat_runs,flat_clock_bad,$(FLAT_FINAL_CLOCKS) FLAT_MACRO_LIBS= FLAT_BLOCKS= \
+	  FLAT_NETLIST=tests/cases/flat_clock_bad/flat_clock_bad.v FLAT_SDC=tests/cases/flat_clock_bad/flat_clock_bad.sdc \
+	  FLAT_SPEF= FLAT_BLOCK_SPEF= PENDING=/dev/null,$(OWN)/flat_clock_bad); }
+	@for log in $(OWN)/flat_clock_bad/*.log; do $(call flat_expect,'^FAIL hold/',$$log); done
 
 own-checks: check-scan-tile check-scan-top check-reset-x check-slvt-tile check-slvt-top check-flat
 
@@ -183,7 +201,7 @@ check-skew-final:
 	$(MAKE) check-skew-top SKEW_DB_xtc_top=$(FLOW_OUT)/xtc_top/final.odb SKEW_SPEF_xtc_top=$(FLOW_OUT)/xtc_top/final.spef
 
 check-flat-final: $(OWN)/xtc_top/final.v $(OWN)/xtc_tile/final.v
-	@$(call flat_runs,xtc_top,FLAT_MACRO_LIBS="$(SRAM_LIBS)" FLAT_BLOCKS=$(OWN)/xtc_tile/final.v \
+	@$(call flat_runs,xtc_top,$(FLAT_FINAL_CLOCKS) FLAT_MACRO_LIBS="$(SRAM_LIBS)" FLAT_BLOCKS=$(OWN)/xtc_tile/final.v \
 	  FLAT_NETLIST=$(OWN)/xtc_top/final.v FLAT_SDC=constraints/xtc_top.$$mode.sdc \
 	  FLAT_SPEF=$(FLOW_OUT)/xtc_top/final.spef \
 	  FLAT_BLOCK_SPEF="u_tile* $(FLOW_OUT)/xtc_tile/final.spef",$(OWN)/flat_final)

@@ -17,27 +17,26 @@ proc verdict {} {
   exit [expr {$failures ? 1 : 0}]
 }
 
-# pending figures, flat_timing/NAME/ITEM with * allowed (a key without a
-# colon, which the sign-off command leaves to the project)
+# pending figures
+# The keys have no colon, which the sign-off command leaves to the project.
+# A key holds exactly one item, flat_timing/DESIGN/CHECK/MODE/CORNER, and a
+# wildcard fails, because it would let a new miss in another mode or corner
+# pass as well.
 set pending {}
 if {[file exists $::env(PENDING)]} {
   set handle [open $::env(PENDING)]
   foreach line [split [read $handle] "\n"] {
     set key [lindex [split [string trim $line]] 0]
-    if {[string match flat_timing/* $key]} {
+    if {![string match flat_timing/* $key]} {
+      continue
+    }
+    if {[string match {*[*?[]*} $key]} {
+      result pending 0 "$key is a wildcard, where each item needs a key of its own"
+    } else {
       lappend pending $key
     }
   }
   close $handle
-}
-proc is_pending {item} {
-  global pending design
-  foreach key $pending {
-    if {[string match $key "flat_timing/$design/$item"]} {
-      return 1
-    }
-  }
-  return 0
 }
 
 foreach path [concat $::env(LIBS_$corner) $::env(FLAT_MACRO_LIBS)] {
@@ -51,7 +50,6 @@ foreach path [concat $::env(FLAT_BLOCKS) $::env(FLAT_NETLIST)] {
   read_verilog $path
 }
 link_design $design
-read_sdc $::env(FLAT_SDC)
 
 # parasitics of the top, then of every block instance under its own path
 set parasitics "none"
@@ -75,7 +73,15 @@ foreach {pattern spef} $::env(FLAT_BLOCK_SPEF) {
   }
   append parasitics ", [file tail $spef] on $instances instances"
 }
-if {[info exists ::env(CLOCKS_PROPAGATED)] && $::env(CLOCKS_PROPAGATED)} {
+
+# constraints
+# With a clock tree, the clocks are propagated and the SDC's port budgets
+# count from the mean clock arrival, as in sign-off. The SDC is read after the
+# parasitics, because at_mean_arrival times the tree as it is loaded then.
+set propagated [expr {[info exists ::env(CLOCKS_PROPAGATED)] && $::env(CLOCKS_PROPAGATED)}]
+set ::clock_tree_built $propagated
+read_sdc $::env(FLAT_SDC)
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
@@ -88,7 +94,7 @@ foreach {side delay} {setup max hold min} {
     continue
   }
   set text [format "WNS %.1f ps, TNS %.1f ps" $wns $tns]
-  if {$wns < 0 && [is_pending $item]} {
+  if {$wns < 0 && "flat_timing/$design/$item" in $pending} {
     puts "PASS $item: $text, pending"
   } else {
     result $item [expr {$wns >= 0}] $text
@@ -97,5 +103,6 @@ foreach {side delay} {setup max hold min} {
 report_parasitic_annotation -report_unannotated
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
-puts "note: parasitics $parasitics; clocks [expr {[info exists ::env(CLOCKS_PROPAGATED)] && $::env(CLOCKS_PROPAGATED) ? "propagated" : "ideal"}]"
+puts "note: parasitics $parasitics; [expr {$propagated ? "clocks propagated, port budgets from the mean arrival" \
+  : "clocks ideal, port budgets from the clock edge"}]"
 verdict
