@@ -95,34 +95,36 @@ bench-final: $(CELL_MODELS) $(BENCH_FINAL_TOP) $(BENCH_FINAL_TILE)
 	  echo "$$run, seed $$seed: $$(grep -E '^(BENCH|FIGURE)' $$log | tr '\n' ' ')"; \
 	done; done; test $$status = 0
 
-# reset_start on the RTL from random register values, over a fixed range of seeds
-RESET_START_SEEDS := 1 2 3 4 5 6 7 8 9 10
+# The power-up runs on the RTL from random register values, over a fixed set of seeds
+RESET_START_RUNS := reset_start reset_start_late
+RESET_START_SEEDS := 1 2 3 4 5 6 7 8 9 10 62 476 522 525 626 681 833 960
 RESET_START_FILES = sim/cells/ICGx1_ASAP7_75t_L.sv $(SRAM_MODELS) rtl/xtc_pkg.sv \
                     $(filter-out rtl/xtc_pkg.sv,$(sort $(TILE_RTL) $(TOP_RTL))) tb/xtc_tb.sv
 
+# The bridge, register file and control of commit 1fc8337, which let a request level that
+# powers up high act after the compute reset. The seed draws such a start.
+RESET_START_BAD := tests/cases/reset_start_bad
+RESET_START_BAD_SEED := 62
+RESET_START_BAD_FILES = $(foreach file,$(RESET_START_FILES),$(or $(wildcard $(RESET_START_BAD)/$(notdir $(file))),$(file)))
+
 .PHONY: check-reset-start check-reset-start-bad
 
-# $(call reset_start_runs,SEEDS,PENDING): a failing seed passes only where the
-# pending list names it (reset_start/seedN), and a listed seed that passes fails
-reset_start_runs = mkdir -p $(OWN)/reset_start; status=0; for seed in $(1); do \
-  log=$(OWN)/reset_start/seed$$seed.log; \
-  $(SIMULATION) $(SIMULATION_THREADS) $(call random_start,$$seed,xtc_top) $(RESET_START_FILES) \
-    --top xtc_tb +test=reset_start +period_ns=0.64 > $$log 2>&1; \
-  outcome=$$(grep -m1 -oE 'BENCH (PASS|FAIL)|(clk|cfg) cycle .*' $$log); \
-  listed=0; grep -q "^reset_start/seed$$seed " $(2) && listed=1; \
-  if grep -q '^BENCH PASS' $$log; then \
-    if [ $$listed = 1 ]; then echo "seed $$seed: FAIL, passes but is listed as pending"; status=1; \
-    else echo "seed $$seed: $$outcome"; fi; \
-  elif [ $$listed = 1 ]; then echo "seed $$seed: MISS listed in $(2): $$outcome"; \
-  else echo "seed $$seed: FAIL $$outcome"; status=1; fi; \
-  done; test $$status = 0
+# $(call reset_start_runs,FILES,RUNS,SEEDS,FOLDER): every run from every seed, failing if any fails
+reset_start_runs = mkdir -p $(4); status=0; for run in $(2); do for seed in $(3); do \
+  log=$(4)/$$run.seed$$seed.log; \
+  $(SIMULATION) $(SIMULATION_THREADS) $(call random_start,$$seed,xtc_top) $(1) \
+    --top xtc_tb +test=$$run +period_ns=0.64 > $$log 2>&1 || status=1; \
+  grep -q '^BENCH PASS' $$log || status=1; \
+  echo "$$run, seed $$seed: $$(grep -m1 -oE 'BENCH (PASS|FAIL)|(clk|cfg) cycle .*' $$log)"; \
+  done; done; test $$status = 0
 
 check-reset-start:
-	@$(call reset_start_runs,$(RESET_START_SEEDS),$(PENDING))
+	@$(call reset_start_runs,$(RESET_START_FILES),$(RESET_START_RUNS),$(RESET_START_SEEDS),$(OWN)/reset_start)
 
-# A seed that fails on the open decode fault, with no pending list, must fail.
+# The bad RTL must fail on a compared output, not on its build.
 check-reset-start-bad:
-	@! { $(call reset_start_runs,62,/dev/null); }
+	@! { $(call reset_start_runs,$(RESET_START_BAD_FILES),reset_start_late,$(RESET_START_BAD_SEED),$(OWN)/reset_start_bad); }
+	@grep -qE '(clk|cfg) cycle [0-9]+ [a-z_]+.*expected' $(OWN)/reset_start_bad/reset_start_late.seed$(RESET_START_BAD_SEED).log
 
 # SLVT share of the placed cells
 check-slvt-tile:

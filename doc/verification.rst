@@ -88,11 +88,10 @@ reset_both       both resets together at their minimum lengths from the power-up
                  dropping or holding ``reg_req``, and a read raised in the first cycle
                  outside them
 reset_start      both resets from time 0 and from random register values (``rst_n`` low
-                 for 6 cycles and ``cfg_rst_n`` for 3), a read raised while the
-                 configuration domain is still in reset (not taken), the reset values of
-                 MONITOR, STATUS, CTRL, FB_DELAY, CAP_INDEX and the PENDING and LIVE
-                 windows, then each reset alone at its minimum length in mid-traffic with
-                 requests in its last cycle and in the first cycle after it
+                 for 6 cycles and ``cfg_rst_n`` for 3), the reset values of MONITOR,
+                 STATUS, CTRL, FB_DELAY, CAP_INDEX and the PENDING and LIVE windows, then
+                 each reset alone at its minimum length in mid-traffic with requests in
+                 its last cycle and in the first cycle after it
 reset_start_late ``rst_n`` low for 6 cycles from time 0 and ``cfg_rst_n`` low only after
                  the compute reset has ended (``cfg_clk`` cycles 2 to 4), from random
                  register values, and the same reset values
@@ -127,8 +126,8 @@ each reset alone at its minimum length                  reset_compute, reset_con
 both together at their minimum lengths                  reset_both, reset_start
 ``cfg_rst_n`` after ``rst_n`` at power-up               reset_start_late
 a random start state                                    reset_start and reset_start_late,
-                                                        from SEVEN_BENCH starts in the bench
-                                                        and CHECK_COUNT in
+                                                        from eight starts in the bench and
+                                                        18 each in
                                                         ``make check-reset-start``
 ======================================================= =====================================
 
@@ -145,18 +144,30 @@ The first cycle outside the configuration reset is two ``cfg_clk`` cycles after
 counts as held through the reset and waits until the master drops ``reg_req``. In
 reset_first_read, for example, ``cfg_rst_n`` is low in ``cfg_clk`` cycles 100 to 102,
 the domain is in reset in cycles 102 to 104, and the read of ID raised in cycle 105 is
-acknowledged in cycle 109 with 0x58544303 (T = 3).
+acknowledged in cycle 109 with 0x58544303 (T = 3). At power-up every run keeps
+``reg_req`` low until the first cycle outside the first configuration reset, as the
+interface specification requires, and the model stops with an error on a run that
+raises it earlier.
 
 Every other run starts from zeros in the RTL. reset_start and reset_start_late are run
 from random values in every register and memory, with the simulator's random
 initialization (Verilator's ``+verilator+rand+reset+2`` and a seed, given with the run's
 plusargs). Seed 1 of reset_start is one of the bench's runs. An extra bench of the top's
-sign-off configuration, which the mutant and coverage checks also run, holds seeds 2 to 4
-of reset_start, EXTRA_LATE of reset_start_late, and reset_first_read. The model starts
-the bridge idle, so these runs expect nothing that depends on the state before the
-resets. ``make check-reset-start`` runs both power-up runs again in the project's
-simulator, with the whole of ``xtc_top`` started from random values, for CHECK_SEEDS.
-SEED_NOTE
+sign-off configuration, which the mutant and coverage checks also run, holds seeds 2, 3,
+4 and 77 of reset_start, seeds 1, 168 and 577 of reset_start_late, and reset_first_read.
+The model starts the bridge idle, so these runs expect nothing that depends on the state
+before the resets. ``make check-reset-start`` runs both power-up runs again in the
+project's simulator, with the whole of ``xtc_top`` started from random values, for seeds
+1 to 10, 62, 476, 522, 525, 626, 681, 833 and 960. It takes about a minute and a half
+on six threads.
+
+Seeds 77, 168 and 577 in Verilator, and the eight seeds above 10 in the project's
+simulator, draw a start in which the bridge holds a request level high during the
+compute reset. That request is refused, so nothing acts on the address and data that
+the bridge powered up with. ``make check-reset-start-bad`` runs reset_start_late from
+seed 62 on a bridge, register file and control that let such a request wait and act
+after the reset (kept in ``tests/cases/reset_start_bad/``). The check must fail there
+on a compared output.
 
 Final netlists
 --------------

@@ -558,6 +558,20 @@ def check_alignment(bench, stand_in):
             raise ScenarioError(f"feedback vector {vector} is not the image of output vector {vector}")
 
 
+def config_reset(bench):
+    """cfg_rst_n low for 3 cycles from the next cycle; returns the first cycle outside the reset."""
+    start = bench.cfg_cycle + 1
+    set_level(bench, "cfg", "cfg_rst_n", start, 3)
+    return start + 5
+
+
+def expect_prompt(master, cycles=4):
+    """The master's last access was acknowledged within cycles of its raise."""
+    delay = master.acknowledge_cycle - master.raise_cycle
+    if delay > cycles:
+        raise ScenarioError(f"access raised in cfg cycle {master.raise_cycle} acknowledged {delay} cycles later")
+
+
 def reset_case(bench, write, holding, position, address, value=0, with_compute=False):
     """One access with cfg_rst_n low for 3 cycles, the domain in reset from position cycles after the raise.
 
@@ -1119,21 +1133,28 @@ def reset_compute(bench, plan):
         """A compute reset whose first cycle is offset cycles after the action cycle of a request raised now."""
         return compute_reset(bench, action_cycle(bench.cfg_cycle) + offset)
 
+    def refused(offset):
+        # The request reaches the register file in a cycle in reset.
+        return -3 <= offset <= 0
+
     def main():
         yield at(10)
         traffic.steady()
 
         # a write with the reset in each clk cycle of its transfer, read back after
-        for offset in range(-4, 37):
+        for offset in range(-5, 37):
             reset_over_request(offset)
-            yield from master.write(FB_DELAY, 0x100 + offset + 4)
-            yield from master.read(FB_DELAY)
+            value = 0x100 + offset + 5
+            yield from master.write(FB_DELAY, value)
+            if refused(offset):
+                expect(bench.last_event("refusal")[1], action_cycle(master.raise_cycle), "refused write")
+            yield from master.read(FB_DELAY, value if offset < -3 else 0)
 
         # a SAVED read, which completes in the cycle after its action
         yield from master.write(SAVED + 0, 0xC0FFEE00)
-        for offset in range(-2, 3):
+        for offset in range(-4, 3):
             reset_over_request(offset)
-            yield from master.read(SAVED + 0, 0xC0FFEE00)
+            yield from master.read(SAVED + 0, 0 if refused(offset) else 0xC0FFEE00)
 
         # the history of phase 0 is zero after a reset in mid-traffic
         yield from master.write_taps(history_taps, range(4))
@@ -1151,6 +1172,7 @@ def reset_compute(bench, plan):
         yield from master.write(COMMAND, COMMAND_CAPTURE)
         yield from master.read(STATUS, 0x10009)
         reset_over_request(-2)
+        yield from master.read(CTRL, 0)
         yield from master.read(STATUS, 0)
 
         # a capture storing
@@ -1159,6 +1181,7 @@ def reset_compute(bench, plan):
         yield from master.write(COMMAND, COMMAND_CAPTURE)
         yield lambda: bench.compute.capture_outputs >= 100
         reset_over_request(-1)
+        yield from master.read(CTRL, 0)
         yield from master.read(STATUS, 0)
 
         # a fit in its seed, then in its pass
@@ -1177,15 +1200,19 @@ def reset_compute(bench, plan):
             yield from master.read(STATUS, 0)
             yield from master.read(PASS_CYCLES, 0)
             yield from master.read(PENDING + 0, entries_word(identity, 0))
+            yield from master.read(STATUS, 0)
 
-        # Capture reads held back by the reset act in the first cycle after it, long after
-        # their address was decoded. The reset clears CAP_INDEX, so they read word 0 of the
-        # output set, which the last capture wrote.
-        for offset, address in ((-3, CAP_HIGH), (-2, CAP_LOW), (-1, CAP_HIGH), (0, CAP_HIGH)):
+        # Capture reads around the reset. The refused ones return zero. The others read word 0
+        # of the output set, which the last capture wrote, because the reset clears CAP_INDEX
+        # and the read at offset 1 completes in the first cycle in reset.
+        for offset, address in ((-4, CAP_HIGH), (-3, CAP_LOW), (-2, CAP_HIGH), (0, CAP_HIGH),
+                                (1, CAP_LOW)):
             reset_over_request(offset)
             value = yield from master.read(address)
-            if not value:
-                raise ScenarioError(f"capture read of {address:#x} after the reset gives no data")
+            if refused(offset) and value != 0:
+                raise ScenarioError(f"refused capture read of {address:#x} gives data")
+            if not refused(offset) and not value:
+                raise ScenarioError(f"capture read of {address:#x} at offset {offset} gives no data")
         traffic.idle()
         yield from master.wait_clk(20)
     return main()
@@ -1214,17 +1241,23 @@ def reset_config(bench, plan):
                     else:
                         yield from master.read(MONITOR, 1)
 
-        # a write waiting on the compute reset and cancelled, then one that acts just before the cancel arrives
-        position = 4
+        # A write refused in the last cycle of a compute reset, then one that acts in the first
+        # cycle after it. The configuration reset starts in the cycle in which the acknowledge
+        # level arrives, so neither is acknowledged.
+        position = 3
         for acts in (False, True):
             raised = bench.cfg_cycle + 3
-            drop_clk = clk_cycle_at(cfg_edge_time(raised + position + 1)) + 1
-            last_in_reset = drop_clk - 1 if acts else drop_clk + 40
-            first_low = bench.clk_cycle + 4
-            set_level(bench, "clk", "rst_n", first_low, last_in_reset - first_low - 1)
+            action = action_cycle(raised)
+            compute_reset(bench, action - (4 if acts else 3))
             written = 0x155 if acts else 0x2AA
+            acknowledges = len(bench.acknowledges)
             yield from reset_case(bench, 1, False, position, FB_DELAY, written)
-            yield lambda: bench.clk_cycle > last_in_reset + 2
+            if acts:
+                expect(bench.last_event("action")[1], action, "write after the compute reset")
+            else:
+                expect(bench.last_event("refusal")[1], action, "write refused in the compute reset")
+            if any(bench.acknowledges[acknowledges:]):
+                raise ScenarioError("a write cancelled by the configuration reset is acknowledged")
             yield from master.read(FB_DELAY, written if acts else 0)
 
         # a SAVED write waiting on a fit and cancelled; a compute reset then ends the fit
@@ -1242,6 +1275,18 @@ def reset_config(bench, plan):
         yield lambda: bench.clk_cycle > last
         yield from master.read(SAVED + 0, 0x01234567)
         yield from master.read(STATUS, 0)
+
+        # a write raised in the first cycle outside the reset is served
+        outside = config_reset(bench)
+        yield at(outside)
+        yield from master.write(FB_DELAY, 0x1E1)
+        expect_prompt(master)
+
+        # a read raised in the last cycle in reset is kept through it until reg_req drops
+        outside = config_reset(bench)
+        yield at(outside - 1)
+        yield from unserved_read(bench, FB_DELAY, 6)
+        yield from master.read(FB_DELAY, 0x1E1)
         yield from master.wait_clk(20)
     return main()
 
@@ -1282,6 +1327,15 @@ def reset_both(bench, plan):
                 yield from reset_case(bench, 1, holding, position, FB_DELAY, value, with_compute=True)
                 yield from master.read(FB_DELAY)
                 yield from master.read(LIVE + 0)
+        if not bench.events("refusal"):
+            raise ScenarioError("no write of reset_both reaches the register file in the compute reset")
+
+        # both together, and a read raised in the first cycle outside the configuration reset
+        outside = config_reset(bench)
+        compute_reset(bench, clk_cycle_at(cfg_edge_time(outside - 3)) + 1)
+        yield at(outside)
+        yield from master.read(LIVE + 0, entries_word(identity_entries(bench.taps), 0))
+        expect_prompt(master)
         traffic.idle()
         yield from master.wait_clk(20)
     return main()
@@ -1302,10 +1356,19 @@ def unserved_read(bench, address, cycles):
     yield 1
 
 
+def read_reset_values(bench, master):
+    identity = identity_entries(bench.taps)
+    for address, value in ((MONITOR, 3), (STATUS, 0), (CTRL, 0x80), (FB_DELAY, 0), (CAP_INDEX, 0)):
+        yield from master.read(address, value)
+    for window in (PENDING, LIVE):
+        for index in range(bench.window):
+            yield from master.read(window + index, entries_word(identity, index))
+
+
 def reset_start(bench, plan):
-    # Both resets at their minimum lengths from time 0. The bench runs this from random
-    # register values, so nothing may depend on the state before the resets.
-    power_up(bench, compute_release=4, config_release=3)
+    # Both resets from time 0 (rst_n low for 6 cycles, cfg_rst_n for 3). The bench runs this
+    # from random register values, so nothing may depend on the state before the resets.
+    power_up(bench, compute_release=6, config_release=3)
     traffic, stand_in = start_streams(bench, rx_period=2)
     traffic.steady()
     master = Master(bench)
@@ -1313,51 +1376,84 @@ def reset_start(bench, plan):
     history_taps = entries_from(bench.taps, {0: [(48, 0), (24, -8)], 1: [(40, 6), (-20, 10)],
                                              2: [(64, 0), (16, 16)], 3: [(56, -3), (-30, 0)]})
 
-    def config_reset():
-        """cfg_rst_n low for 3 cycles from now; returns the first cycle outside the reset."""
-        low_from = bench.cfg_cycle
-        bench.cfg.cfg_rst_n = 0
-        yield 3
-        bench.cfg.cfg_rst_n = 1
-        return low_from + 5
-
     def main():
-        # a read raised in the first cycle with cfg_rst_n high and held is not taken, since
-        # reg_req was never seen low outside the reset
-        yield at(3)
-        yield from unserved_read(bench, ID, 8)
+        yield at(6)
         yield from master.read(ID, ID_VALUE | bench.taps)
-        yield from master.read(STATUS, 0)
-        yield from master.read(CTRL, 0x80)
-        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        yield from read_reset_values(bench, master)
         yield from master.write_taps(history_taps, range(4))
         yield from master.write(COMMAND, COMMAND_SWAP)
         yield from master.wait_clk(40)
 
-        # the compute reset alone at its minimum length, with a write held back by it that acts
-        # in the first cycle after it, beside a valid vector
-        first, last = compute_reset(bench, action_cycle(bench.cfg_cycle) - 1)
+        # The compute reset alone at its minimum length in mid-traffic. A write that reaches
+        # the register file in its last cycle is refused, and one that reaches it in the first
+        # cycle after it acts, beside a valid vector.
+        first, last = compute_reset(bench, action_cycle(bench.cfg_cycle) - 3)
+        yield from master.write(FB_DELAY, 0x2AA)
+        expect(bench.last_event("refusal")[1], last, "refused write")
+        yield from master.read(FB_DELAY, 0)
+        yield from master.read(LIVE + 0, entries_word(identity, 0))
+        first, last = compute_reset(bench, action_cycle(bench.cfg_cycle) - 4)
         traffic.forced[last + 1] = 1
         yield from master.write(FB_DELAY, 0x155)
         expect(bench.last_event("action")[1], last + 1, "action cycle after the compute reset")
         yield from master.read(FB_DELAY, 0x155)
-        yield from master.read(LIVE + 0, entries_word(identity, 0))
         yield from master.write_taps(history_taps, range(4))
         yield from master.write(COMMAND, COMMAND_SWAP)
         yield from master.wait_clk(20)
 
-        # the configuration reset alone at its minimum length, a read raised in the first cycle
-        # outside it (not taken), then one raised a cycle after reg_req was seen low
-        outside = yield from config_reset()
-        yield at(outside)
+        # The configuration reset alone at its minimum length. A read raised in its last cycle
+        # is not taken until the master drops reg_req, and one raised in the first cycle
+        # outside the next is served.
+        outside = config_reset(bench)
+        yield at(outside - 1)
         yield from unserved_read(bench, FB_DELAY, 6)
         yield from master.read(FB_DELAY, 0x155)
-        outside = yield from config_reset()
-        yield at(outside + 1)
+        outside = config_reset(bench)
+        yield at(outside)
         yield from master.read(MONITOR, 3)
-        expect(master.raise_cycle, outside + 1, "first read taken after the configuration reset")
+        expect_prompt(master)
         yield from master.read(STATUS, 0x10000)
         traffic.idle()
+        yield from master.wait_clk(20)
+    return main()
+
+
+def reset_start_late(bench, plan):
+    # rst_n low for 6 cycles from time 0, then cfg_rst_n low for 3 cycles from cfg_clk
+    # cycle 2, once the compute reset has ended. cfg_rst_n is high before that. The bench
+    # runs this from random register values, like reset_start.
+    bench.clk.rst_n = 0
+    bench.cfg.cfg_rst_n = 1
+
+    def release_compute():
+        yield at(6)
+        bench.clk.rst_n = 1
+    bench.spawn("clk", release_compute())
+    set_level(bench, "cfg", "cfg_rst_n", 2, 3)
+    traffic, stand_in = start_streams(bench, rx_period=3)
+    traffic.steady()
+    master = Master(bench)
+
+    def main():
+        yield at(8)
+        yield from master.read(ID, ID_VALUE | bench.taps)
+        yield from read_reset_values(bench, master)
+        traffic.idle()
+        yield from master.wait_clk(20)
+    return main()
+
+
+def reset_first_read(bench, plan):
+    # The port idle until a minimum-length configuration reset (cfg_rst_n low in cfg_clk
+    # cycles 100 to 102), and a read of ID raised in 105, the first cycle outside it.
+    power_up(bench)
+    set_level(bench, "cfg", "cfg_rst_n", 100, 3)
+    master = Master(bench)
+
+    def main():
+        yield at(105)
+        yield from master.read(ID, ID_VALUE | bench.taps)
+        expect_prompt(master)
         yield from master.wait_clk(20)
     return main()
 
@@ -1375,6 +1471,8 @@ RUNS = {
     "reset_config": (reset_config, 10),
     "reset_both": (reset_both, 11),
     "reset_start": (reset_start, 12),
+    "reset_start_late": (reset_start_late, 13),
+    "reset_first_read": (reset_first_read, 14),
 }
 
 
@@ -1412,9 +1510,9 @@ def main():
         size = sum(path.stat().st_size for path in folder.iterdir())
         total_clk += bench.keys["clk_cycles"]
         total_bytes += size
-        print(f"{name:14s} clk {bench.keys['clk_cycles']:7d}  cfg {bench.keys['cfg_cycles']:6d}  "
+        print(f"{name:16s} clk {bench.keys['clk_cycles']:7d}  cfg {bench.keys['cfg_cycles']:6d}  "
               f"{size / 1e6:6.2f} MB  {time.time() - start:5.1f} s", flush=True)
-    print(f"{'total':14s} clk {total_clk:7d}  {total_bytes / 1e6:6.2f} MB")
+    print(f"{'total':16s} clk {total_clk:7d}  {total_bytes / 1e6:6.2f} MB")
 
 
 if __name__ == "__main__":

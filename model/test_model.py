@@ -10,8 +10,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import make_cases  # noqa: E402
 from xtc_model import (  # noqa: E402
-    COMMAND, COMMAND_SWAP, ID, ID_VALUE, PATHS, PHASES, SUBCARRIERS, finish_sum, lms_pass,
-    read_taps, round_half_even, saturate, unpack_sample, vector_rows,
+    COMMAND, COMMAND_SWAP, ID, ID_VALUE, MONITOR, PATHS, PHASES, SUBCARRIERS, ModelError, finish_sum,
+    lms_pass, read_taps, round_half_even, saturate, unpack_sample, vector_rows,
 )
 
 TAPS = read_taps()
@@ -232,6 +232,65 @@ def test_register_read_through_bridge():
     check_register_read()
 
 
+def check_read_after_config_reset(raise_offset=0):
+    """A read of ID raised raise_offset cycles after the first cycle outside a configuration reset."""
+    bench = make_cases.Bench("check", 1, TAPS)
+    make_cases.power_up(bench)
+    found = {}
+
+    def main():
+        yield make_cases.at(20)
+        outside = make_cases.config_reset(bench)
+        yield make_cases.at(outside + raise_offset)
+        bench.cfg.reg_req = 1
+        bench.cfg.reg_we = 0
+        bench.cfg.reg_addr = ID
+        yield 6
+        found["ack"] = bench.reg_ack_at(bench.cfg_cycle - 1)
+        found["data"] = bench.reg_rdata_at(bench.cfg_cycle - 1)
+        bench.cfg.reg_req = 0
+        yield 6
+    bench.run(main())
+    assert found == {"ack": 1, "data": ID_VALUE | TAPS}
+
+
+def test_read_in_first_cycle_after_config_reset():
+    check_read_after_config_reset()
+
+
+def test_request_in_first_config_reset_has_no_outcome():
+    bench = make_cases.Bench("check", 1, TAPS)
+    make_cases.power_up(bench)
+
+    def main():
+        yield make_cases.at(3)
+        bench.cfg.reg_req = 1
+        yield 4
+    with pytest.raises(ModelError):
+        bench.run(main())
+
+
+def check_refused_read(offset=-3):
+    """A read of MONITOR with a compute reset from offset cycles after its action cycle."""
+    bench = make_cases.Bench("check", 1, TAPS)
+    make_cases.power_up(bench)
+    master = make_cases.Master(bench)
+    found = {}
+
+    def main():
+        yield make_cases.at(20)
+        make_cases.compute_reset(bench, make_cases.action_cycle(bench.cfg_cycle) + offset)
+        found["during"] = yield from master.read(MONITOR)
+        found["after"] = yield from master.read(MONITOR)
+        found["actions"] = len(bench.events("action"))
+    bench.run(main())
+    assert found == {"during": 0, "after": 3, "actions": 1}
+
+
+def test_read_refused_in_compute_reset():
+    check_refused_read()
+
+
 # Each check above fails on a wrong expectation
 
 @pytest.mark.xfail(strict=True)
@@ -243,6 +302,9 @@ def test_register_read_through_bridge():
     (check_identity, 5),
     (check_lms, 0.0001),
     (check_register_read, 3),
-], ids=["rounding_up", "rounding_negative", "saturation", "datapath", "identity", "lms", "register_read"])
+    (check_read_after_config_reset, -1),
+    (check_refused_read, -4),
+], ids=["rounding_up", "rounding_negative", "saturation", "datapath", "identity", "lms", "register_read",
+        "read_after_config_reset", "refused_read"])
 def test_check_can_fail(check, argument):
     check(argument)

@@ -424,6 +424,7 @@ class BridgeConfigSide:
         self.acknowledge = None
         self.read_data = None
         self.request_seen_low = False
+        self.first_reset_ended = False
         self.cycle = -1
         self.events = []
 
@@ -452,9 +453,12 @@ class BridgeConfigSide:
                 raise ModelError("reg_req raised before the first configuration reset")
 
         elif in_reset:
+            if request and not self.first_reset_ended:
+                raise ModelError("reg_req raised before the end of the first configuration reset")
             self.acknowledge = 0
             self.read_data = 0
-            self.request_seen_low = False
+            # reg_req low in the last cycle in reset counts as seen low.
+            self.request_seen_low = not request
             if self.state in (self.WAITING, self.CANCELLING):
                 # A captured request is held until the clk side has seen it, then dropped.
                 if seen:
@@ -470,7 +474,7 @@ class BridgeConfigSide:
                 self.state = self.IDLE
 
         else:
-            # Only cycles outside the reset count as having seen reg_req low.
+            self.first_reset_ended = True
             seen_low_before = self.request_seen_low
             if not request:
                 self.request_seen_low = True
@@ -702,19 +706,24 @@ class ComputeDomain:
         # Interface specification, section Register port (when the register file acts)
         access = None
         waiting_saved = False
+        refused = False
         if self.bridge.ready:
-            if not self.known:
-                if in_reset is not True:
-                    raise ModelError("a register request reached the compute domain before its first reset")
-            elif not in_reset:
-                if self.is_saved(config.address) and not self.bank_free():
-                    waiting_saved = True
-                else:
-                    access = (config.write, config.address, config.write_data)
+            if not self.known and in_reset is not True:
+                raise ModelError("a register request reached the compute domain before its first reset")
+            if in_reset:
+                refused = True
+                self.events.append(("refusal", cycle, config.write, config.address))
+            elif self.is_saved(config.address) and not self.bank_free():
+                waiting_saved = True
+            else:
+                access = (config.write, config.address, config.write_data)
 
         response = None
         if in_reset:
             self.apply_reset()
+            if refused:
+                # Answered at once with zero read data, and nothing acts.
+                response = (0, False)
         elif self.known:
             response = self.step(cycle, inputs, access, waiting_saved)
 

@@ -96,12 +96,18 @@ scheme = "qualified"
 from = ["u_control.u_bridge.held_write", "u_control.u_bridge.held_address", "u_control.u_bridge.held_data"]
 reason = "request held from before the request level rises until the handshake closes; used only while the synchronized request is high"
 
-# More random starts of the power-up run: the first seed is in design.json, which
-# holds the most runs a bench may have.
+# More random starts of the power-up runs, and the first read after a configuration
+# reset: design.json holds the most runs a bench may have. Seeds 77, 168 and 577 start
+# with a request level high in the bridge through the compute reset.
 [[extra_bench]]
 top = "xtc_tb"
 files = ["tb/xtc_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_start +verilator+rand+reset+2 +verilator+seed+2",
             "+test=reset_start +verilator+rand+reset+2 +verilator+seed+3",
-            "+test=reset_start +verilator+rand+reset+2 +verilator+seed+4"]
+            "+test=reset_start +verilator+rand+reset+2 +verilator+seed+4",
+            "+test=reset_start +verilator+rand+reset+2 +verilator+seed+77",
+            "+test=reset_start_late +verilator+rand+reset+2 +verilator+seed+1",
+            "+test=reset_start_late +verilator+rand+reset+2 +verilator+seed+168",
+            "+test=reset_start_late +verilator+rand+reset+2 +verilator+seed+577",
+            "+test=reset_first_read"]
