@@ -7,8 +7,10 @@ carries its fix. A second reading of the plan added R1 to R3, and the first layo
 of the top added R4 and R5. R6 to R10 came from the top's denser supply grid and the move
 of the sample and result pins to the west and east edges. R11 to
 R15 came from the tile pitch of 31.968 um and the deeper holes around the SRAMs' pins,
-R16 to R21 from the second via arrays in the top's grid, and R22 to R27 from the south
-passage under the raised west SRAM column.
+R16 to R21 from the second via arrays in the top's grid, R22 to R27 from the south
+passage under the raised west SRAM column, and R28 to R33 from the register bridge's
+reset rules, after a request raised in the first cycle outside the configuration reset
+was served and the compute reset came to refuse requests.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +397,61 @@ passage under the raised west SRAM column.
        group now stands within 18.1 ps of its mean at SS (32 allowed; 36.6 ps before).
      - route stage and sign-off ``slack`` and ``clocks`` on the layout of commit
        282efc5; own skew check
+   * - R28
+     - A master that is not reset with the bridge keeps ``reg_req`` high after a
+       configuration reset has cancelled its request, or raises a new one in the reset
+       once ``reg_ack`` has fallen. Either counts as kept through the reset and is
+       never served, so a four-phase master hangs.
+     - medium
+     - No change to the bridge, because serving such a request could act twice on a
+       write that acted before the cancel. The specification states the master's rule:
+       ``reg_req`` is raised no earlier than the first cycle outside the reset, and one
+       raised earlier counts as kept through it.
+     - runs reset_config (a read raised in the reset's last cycle is held back, a write
+       raised in the first cycle outside it is served) and reset_first_read
+   * - R29
+     - With ``reg_req`` high from power-up and the configuration reset's synchronizer
+       powering up out of reset, the bridge takes the request before the reset acts,
+       and the write lands after the compute reset has ended.
+     - medium
+     - The specification and the integration notes require ``reg_req`` low until the
+       first cycle outside the first configuration reset.
+     - the reference model stops on a request raised earlier (model test); runs
+       reset_start and reset_start_late from random starts with ``reg_req`` low
+   * - R30
+     - If ``rst_n`` cleared the ``clk`` side's read data like every other register, a
+       read that completed before the reset would return zero.
+     - medium
+     - The specification states that ``rst_n`` clears neither the ``clk`` side's levels
+       nor its read data, as the bridge is built.
+     - run reset_compute (``rst_n`` in each ``clk`` cycle of a write, a SAVED read and
+       capture reads)
+   * - R31
+     - A configuration reset at minimum length can leave the bridge returning to idle
+       several ``cfg_clk`` cycles after the reset ends, and the specification gives
+       no bound.
+     - medium
+     - No change. The specification says that the return to idle can come after the
+       reset, and the reference model follows the bridge cycle by cycle, so a
+       cancellation that never ends fails the run.
+     - run reset_config, in each ``cfg_clk`` cycle of a write and a read
+   * - R32
+     - A SAVED write waiting for the tap bank during a fit is refused by a compute reset
+       but acknowledged like a write that acted, and SAVED, which no reset clears, keeps
+       its old word.
+     - low
+     - The specification says that a refused write is acknowledged like one that acted,
+       and that software writes again what it needs after a compute reset, SAVED
+       included.
+     - run reset_compute (refused SAVED reads return zero); no run holds a SAVED write
+       waiting on a fit through a compute reset
+   * - R33
+     - In the first two ``clk`` cycles after power-up, before the compute reset's
+       synchronizer has settled, the register file can act on the bridge's power-up
+       request, and only SAVED and the capture SRAMs keep the effect.
+     - low
+     - The power-up statement names what holds once both resets have ended (registers
+       at their reset values, SAVED and capture words unknown) and claims that nothing
+       acts without a request only from the first cycle in reset.
+     - runs reset_start and reset_start_late, which read every register and the PENDING
+       and LIVE windows after both resets from random starts
