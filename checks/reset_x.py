@@ -93,7 +93,7 @@ def main():
             text += f", first in {first.group(1)} cycle {first.group(2)} after reset"
         result(output_name, int(count) == 0, text)
 
-    for register, meaning in (("CTRL", "read acting in the first cycle after the compute reset"),
+    for register, meaning in (("CTRL", "read refused in the compute reset"),
                               ("STATUS", "read after it")):
         read = re.search(rf"^RESET read {register} (\d)$", output, re.M)
         value = re.search(rf"^RESET read {register} (\S+) after (\d+) cycles", output, re.M)

@@ -16,7 +16,6 @@ module reset_x_tb;
   localparam int ACK_TIMEOUT = 40;
   localparam logic [9:0] CTRL_ADDRESS = 10'h001;
   localparam logic [9:0] STATUS_ADDRESS = 10'h005;
-  localparam logic [31:0] CTRL_RESET = 32'h0000_0080;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0000;
 
   logic clk = 1'b0;
@@ -140,7 +139,7 @@ module reset_x_tb;
 
   // A second compute reset, also at its minimum length, starts a nanosecond
   // before the read below is taken, so that the read reaches the register
-  // file in the reset and acts in its first cycle after it.
+  // file in the reset and is refused with zero data.
   logic [31:0] ctrl_value;
   logic [31:0] status_value;
   int ctrl_wait;
@@ -167,7 +166,7 @@ module reset_x_tb;
     $display("RESET watched %0d compute cycles and %0d config cycles", compute_cycles, config_cycles);
     $display("RESET unknown out_valid %0d scan_out %0d reg_ack %0d reg_rdata %0d",
              unknown_out_valid, unknown_scan_out, unknown_reg_ack, unknown_reg_rdata);
-    $display("RESET read CTRL %0d", ctrl_wait < ACK_TIMEOUT && ctrl_value === CTRL_RESET);
+    $display("RESET read CTRL %0d", ctrl_wait < ACK_TIMEOUT && ctrl_value === 32'h0);
     $display("RESET read STATUS %0d", status_wait < ACK_TIMEOUT && status_value === STATUS_RESET);
     $display("RESET done");
     $finish;
