@@ -404,3 +404,14 @@ The record of each run is in the file that the last column names.
      - not read
      - not read
      - top_south_passage.rst
+   * - the bridge's reset fixes, top from synthesis again (1fc8337 rebuilt for comparison)
+     - abc8a39 (sign-off at 69d745f)
+     - top
+     - final (sign-off)
+     - -164.7
+     - -29,160 (1,128 ends)
+     - -3.1 (SS, 1 end), -1.2 (TT, 2 ends), -1.8 (FF, 4 ends)
+     - 0 (global route)
+     - 1,448 markers (route stage), 96 shorts
+     - 5,084.0
+     - bridge_resets.rst
