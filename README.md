@@ -17,20 +17,16 @@ register port and nine SRAMs around them.
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
-commit `282efc5`: the west SRAM column starts above the tile row's south edge, so that
-the tap bus leaves the lane under it, the tap bank stands on the east column, and the
-grid carries the strips' straps on to their edge rails (run record "South passage under
-the west SRAM column"). `make signoff RECORD=--record` ran at commit `b190d09` (SIGNOFF
-PASS at `xtc_tile`; the top's layout there still lacked the edge rails' vias), and the
-sign-off command ran again on the top with `--record` at commit `282efc5`, with the
-tile unchanged: 23 checks passed at `xtc_top`, and routing, drc, lvs, slack and
-electrical are open, each under its pending row. That run ended SIGNOFF FAIL only on
-the clocks check's pending row, which had nothing left to cover. The row is gone, and
-the clocks check run alone at commit `09b2884` passes (16 of 16 items), so the top
-stands at SIGNOFF OPEN. `runs/signoff.csv` holds the figures of these runs, and the own
-checks ran on the final layouts of `282efc5`. Tile figures come from the release run and the
-whole run, top figures from the run on the layout of `282efc5`, unless a row says
-otherwise. RTL freeze is declared at commit `bf315ec` (below).
+commit `abc8a39`, laid out again from synthesis after the register bridge's reset
+fixes, with the floorplan and grid of commit `282efc5` (run records "Register bridge
+after resets, and the top laid out again" and "South passage under the west SRAM
+column"). The sign-off command ran in full with `--record` on the tile at commit
+`7db6870` (SIGNOFF PASS, 27 checks) and on the top at commit `69d745f` (SIGNOFF OPEN:
+24 checks passed, and routing, drc, lvs, slack and electrical are open, each failing
+item under its own row in `signoff/pending`). The own checks ran on the final layouts
+of `abc8a39`. `runs/signoff.csv` holds the figures of these runs. Tile figures come
+from the release run and the run at `7db6870`, top figures from the run at `69d745f`,
+unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -38,23 +34,23 @@ otherwise. RTL freeze is declared at commit `bf315ec` (below).
 | input to output latency | at most 10 cycles | 6 cycles | testbench, workload run |
 | swap to first affected vector | at most 4 cycles | 0 cycles | testbench, swap run |
 | one LMS pass, per tap and path | at most 4,200 cycles | 4,096.7 cycles | testbench, PASS_CYCLES |
-| outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start passes seeds 1 to 10 and fails on 1 of 404 (seed 62, the open decode fault) | sign-off `bench`, `make check-reset-start` |
+| outputs against the model | bit for bit | 16 of 16 bench items (top), 14 of 14 (tile); reset_start and reset_start_late pass from 18 random starts each, 8 of them starts that failed before the bridge's fixes | sign-off `bench`, `make check-reset-start` |
 | outputs on both final netlists linked | bit for bit | gaps and swap pass from 2 random starts each | `make bench-final` |
 | coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage` |
-| mutants caught | 29 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
+| mutants caught | 28 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -134.3 ps, 307 ends (TNS -8.1 ns); passes at TT and FF; outputs -68.4 ps (3 ends) (open; -140.4 ps over 935 ends on the layout of `f527e1d` and `31271aa`) | sign-off `slack` |
-| hold slack, top | 0 | passes at SS; -7.1 ps at TT (2 ends), -8.9 ps at FF (45 ends) (open; -7.9 ps at SS and -2.1 ps at FF before) | sign-off `slack` |
-| flat timing, both levels' final netlists | 0 | setup -77.8 ps (SS), passes at FF; hold passes (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 74.4 ps at SS, 51.0 at TT, 39.3 at FF | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, the feedback group 18.1 ps at SS (36.6 ps before) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,418 markers after the route stage, 2,865 in both reports (open) | route check |
-| power, workload run at TT | reported | tile 18.5 mW, top 256.6 mW with its tiles | sign-off `power` |
+| setup slack at SS, top | 0 | -164.7 ps, 1,128 ends (TNS -29.2 ns); -10.5 ps at TT (4 ends), passes at FF; outputs -51.7 ps (2 ends) (open; -134.3 ps over 307 ends on the layout of `282efc5`) | sign-off `slack` |
+| hold slack, top | 0 | -3.1 ps at SS (1 end), -1.2 ps at TT (2 ends), -1.8 ps at FF (4 ends), in both modes (open; -7.1 ps at TT and -8.9 ps at FF on the layout of `282efc5`) | sign-off `slack` |
+| flat timing, both levels' final netlists, clocks propagated | 0 | setup -179.1 ps (SS), passes at FF; hold -4.1 ps at SS and -6.2 ps at FF in both modes (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 48.9 ps at SS, 40.8 at TT, 48.0 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 18.3 ps at most (sign-off), the sample group 16.5 ps at SS (skew check) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,448 markers after the route stage, 2,927 in both reports (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 258.8 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.36% VDD, 1.42% VSS | sign-off `ir` |
-| SLVT share | at most 28% | tile 5.5%, top 7.6% (final) | SLVT check |
+| SLVT share | at most 28% | tile 5.5%, top 6.3% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.1% at the floorplan, 64.0% placed, 70.3% final (open) | floorplan and route checks |
+| utilization, top | 62% | 50.0% at the floorplan, 64.7% placed, 70.3% final (open) | floorplan and route checks |
 | aspect of the die | about 1.25:1 | 307.71 x 222.21 um, 1.385:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.27 um | floorplan check |
 | scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
@@ -67,9 +63,13 @@ The RTL is frozen from commit `bf315ec`. Its last changes came from the first la
 every register read completes in the cycle after its action (a one-cycle change at the
 register port, in the specification and the model), and the tap control decodes its
 writes, reads and the swap beside the tap sets (no change at the ports). Later RTL
-changes need a reason from a report, a review or a failing test. One has come since:
-the register bridge now leaves every power-up state on a reset, after reset_start from
-random starts failed on 18 of 404 seeds (run record "Reset runs").
+changes need a reason from a report, a review or a failing test. Two have come since,
+both in the register bridge. It leaves every power-up state on a reset, after
+reset_start from random starts failed on 18 of 404 seeds (run record "Reset runs").
+It serves a request raised in the first cycle outside a configuration reset, and it
+refuses a request that it sees in the compute reset, so that a request level that
+powers up high never acts, in either order of the two resets (run record "Register
+bridge after resets, and the top laid out again").
 
 ## Closed and open
 
@@ -84,31 +84,37 @@ netlists, the four-state reset check, the top's clock-domain crossings, a buffer
 port of the top and at every tile output, the hand-off view checks (`make check-views`;
 their results are in the integration notes), the listing of timing exceptions on tap,
 valid and swap nets (none), the top's track budget (`make track-budget`, in the plan),
-the register bridge's power-up states, the tile pitch on the top's routing grid, the
-skew across the tiles and the top, the top's static drop (sign-off `ir` passes), and
-the top's clocks (port groups within 32 ps of their mean, clock slew; sign-off `clocks`
-passes).
+the register bridge's power-up states and its first request after each reset, the
+shift constraints of chain 48's ports on `cfg_clk`, the tile pitch on the top's routing
+grid, the skew across the tiles and the top, the top's static drop (sign-off `ir`
+passes), and the top's clocks (port groups within 32 ps of their mean, clock slew;
+sign-off `clocks` passes).
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each failing item in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 134.3 ps (307 ends), the outputs by 68.4 ps, and
-  hold by 7.1 ps at TT (2 ends) and 8.9 ps at FF (45 ends) (sign-off). The worst paths
-  now run from the sample inputs on the west edge to their registers along the north
-  strip, and from tiles 0 to 2 into the result registers. The tap bus, the worst class
-  before, leaves the lane under the west SRAM column and misses by 34 ps at most at the
-  route stage. The ECO stage ran its repair rounds and undid each, since each round's
-  route added markers at the SRAM pins.
-- Top routing: 1,418 router markers after the route stage; of the route report's 1,450,
-  1,259 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between the pin
-  holes, and the macros' own supply stripes beside their pins; R11 of the design
-  review) and 104 along the tiles' south edges; 66 shorts in the GDS.
-- Slew at 309 pins (SS) on long nets of the top's own logic and the tiles' result nets.
-- The register file's decodes act on their power-up values when a compute reset ends
-  before the configuration reset has acted (seed 62 of reset_start; read from the RTL).
-- The die's aspect (1.385:1); the top's placed and final utilization (64.0% and 70.3%).
-- The top's drc check, on the 143 windows of the die that the deck drew, fails 4 rules
-  (3 of 7 items pass), all on the router's markers along the tiles' south edges: 21 in
-  all, spacing on M4, M5 and M6 and V5.
+- Top timing: setup at SS misses by 164.7 ps (1,128 ends) and at TT by 10.5 ps, the
+  outputs by 51.7 ps, and hold by 3.1 ps at SS, 1.2 ps at TT and 1.8 ps at FF, in both
+  modes (sign-off). The worst paths run from the sample inputs on the west edge to their
+  registers along the north strip, whose own driver takes the wire. The layout of
+  commit `282efc5`, rebuilt unchanged, still reads -134.3 ps over 307 ends: the
+  bridge's change moved synthesis and placement, and no timing fix was tried on the new
+  layout. The ECO stage ran its repair rounds and undid each, since each round's route
+  added markers at the SRAM pins. Flat timing with propagated clocks reads setup
+  -179.1 ps at SS and hold -4.1 ps at SS and -6.2 ps at FF.
+- Top routing: 1,448 router markers after the route stage; of the route report's
+  1,482, about 1,260 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction
+  between the pin holes, and the macros' own supply stripes beside their pins; R11 of
+  the design review) and 113 along the tiles' south edges; 96 shorts in the GDS.
+- Slew at 396 pins (SS) on long nets of the top's own logic and the tiles' result nets,
+  and one repair buffer over its capacitance limit.
+- The die's aspect (1.385:1); the top's placed and final utilization (64.7% and 70.3%).
+- The top's drc check, on the 143 windows of the die that the deck drew, fails 6 rules
+  (3 of 9 items pass), all on the router's markers: 35 in all, spacing on M4 to M7, V5
+  and V6.
+- The routing, drc and lvs rows of `signoff/pending` still cover their whole check, not
+  one item each as the slack and electrical rows now do.
+- Two mutant survivors among 30 and two among the 20 in control logic (sign-off
+  `mutants` passes its bars).
 
 `make signoff` therefore fails: the top's sign-off stays open, and the own view check
 fails on the final layouts (the inputs' differences with the constraints' driver, and
@@ -131,8 +137,10 @@ Release 1.0 is commit `ff7cc99`, tagged `v1.0`, built from a clean checkout with
   across tiles and top is 168.7 ps and two port registers stand 114.2 ps off their mean.
   The record check fails because `runs/signoff.csv` still holds the figures of the
   layout of commit `38bd300`.
-- The register port's power-up fault (the bridge could start in a state that no reset
-  leaves) is in this release and fixed after it; the decode fault is still open.
+- The register port's power-up faults (the bridge could start in a state that no reset
+  leaves, and a request level that powered up high could act after the compute reset)
+  and its first request after a configuration reset are in this release and fixed
+  after it.
 - The own checks of the release's final layouts pass but for the skew (168.7 ps) and
   the views (the tile's GDS 23 nm past its outline, and the inputs' differences with
   the constraints' driver), both listed; `make signoff` therefore ended with exit 2.
@@ -175,10 +183,14 @@ should survive a new clone.
 - `make check-floorplan-tile`, `check-route-tile`, `check-scan-tile`, `check-skew-tile`,
   `check-slvt-tile` (and `-top`), `check-reset-x`, `check-flat`, `equiv-tile` and
   `equiv-top` are the project's own checks; each has a `-bad` twin that must fail.
-  `own-checks-final` runs them on the final layouts.
-- `make check-reset-start` runs reset_start on the RTL from ten random starts (a
-  failing seed passes the check only where `signoff/pending` lists it as
-  `reset_start/seedN`, and its `-bad` twin must fail on seed 62 without the list), and
+  `own-checks-final` runs them on the final layouts, the flat check with the clocks
+  propagated. The route check also holds every scan port to its chain's clock in shift
+  (`check-route-scan-bad` must fail on the shift constraints from before chain 48's
+  ports moved to `cfg_clk`). The flat and route checks take only pending rows that name
+  one item each.
+- `make check-reset-start` runs reset_start and reset_start_late on the RTL from 18
+  random starts each (its `-bad` twin runs the bridge, register file and control of
+  commit `1fc8337`, kept in `tests/cases/reset_start_bad/`, and must fail), and
   `make bench-final` runs gaps and swap on the top's final netlist with the tile's
   final netlist linked (`build/xtc_top/xtc_top.v`, `build/xtc_tile/xtc_tile.v`).
 - `make track-budget` counts the routing tracks of each region and layer of the top
