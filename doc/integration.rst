@@ -13,8 +13,8 @@ register port.
 Every figure below is read from the layouts, the views or the constraints. Top figures
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
 ``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, that of
-commit ``1cb319c``, that of commit ``b461ec6`` or that of commit ``282efc5``, the top's
-present layout of record. The outline, the pins and the supply pins are those of commit
+commit ``1cb319c``, that of commit ``b461ec6``, that of commit ``282efc5`` or that of
+commit ``abc8a39``, the top's present layout of record. The outline, the pins and the supply pins are those of commit
 ``1cb319c``, and the later layouts keep them. No layout of the top is signed off (timing, routing and drop are
 open, as the README lists), so its figures describe the block as it stands, not as it
 will be handed off.
@@ -73,8 +73,10 @@ and 2.35%, most at the tiles' middles. The layout of commits ``f527e1d`` and
 and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its share,
 with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.71% in
 all. The layout of commit ``282efc5``, with the west SRAM column raised, drops 1.36% on
-VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's). The analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank,
-above the specification's 3 mW and 1 mW.
+VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's), and that of
+commit ``abc8a39``, laid out again on the same floorplan, the same at 258.8 mW. The
+analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank, above the
+specification's 3 mW and 1 mW.
 
 Clocks and timing
 -----------------
@@ -117,7 +119,8 @@ clocks check, ``fb_data_q[152]`` at SS), so the window at those ports is narrowe
 the budgets suggest. On that of commit ``b461ec6`` only the feedback group stands off
 its mean by more than 32 ps (39.3 ps at SS in the clocks check). On that of commit
 ``282efc5`` every group keeps within 32 ps (the feedback group 18.1 ps at SS in the
-skew check), and the clocks check passes.
+skew check), and so it does on that of commit ``abc8a39`` (18.3 ps at most in the
+clocks check, the sample group 16.5 ps at SS in the skew check).
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
@@ -228,7 +231,9 @@ Each corner is compared with ideal inputs, as the views are written, and with th
 outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, and
 with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
 (``in_data[316]`` at SS). On that of commit ``1cb319c`` they differ by up to 44.9 ps on
-setup and 34.9 ps on hold (``in_data[186]`` at SS), with the LEF and GDS agreeing.
+setup and 34.9 ps on hold (``in_data[186]`` at SS), and on that of commit ``abc8a39``
+by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), with the LEF
+and GDS agreeing.
 
 ================================== ================= ==================================
 comparison                         top               tile
