@@ -186,3 +186,38 @@ Each run starts from random register values, with seeds 1 and 2. A four-state ru
 from X cannot be used here, because the ``clk`` side of the register bridge is never
 reset. Its levels stay unknown in the netlist, and ``reg_ack`` reads X from the second
 cycle after the configuration reset ends.
+
+Mutants
+-------
+
+The sign-off command's mutant check draws 30 mutants of the top's synthesized netlist
+and 20 more in control logic, and the bench catches 28 and 18 of them. Each of the four
+survivors was rebuilt as an RTL copy that matches the mutated net and run through the
+bench runs that reach it, and each passed. None can show at the ports, as far as the
+reasoning below goes. It is an analysis, not a proof.
+
+================================================ ======================================
+survivor                                         why no run at the ports sees it
+================================================ ======================================
+``~load_busy`` stuck at 1 in the sequencer's     CTRL.loop would have to be set while a
+loop capture (6)                                 load is busy, and a load is refused
+                                                 while loop is 1. Two register accesses
+                                                 cannot act within the 16 cycles of a
+                                                 load at T = 3.
+``tap_load`` stuck at 1 (8)                      The live set changes only at the end
+                                                 of a swap or reset cycle, and
+                                                 ``tap_load`` is high in the cycle after
+                                                 it, so the tiles reload the same value.
+                                                 Only clock power differs.
+the ``i = 0`` compare of ``update_tap``          At update step 0 the window still holds
+inverted in the LMS engine (92)                  the operand taken at step 6, and other
+                                                 cycles' values reach no accumulator.
+                                                 The whole loop inverted fails learn_k4.
+the enable of ``read_register`` inverted (97)    The flag that selects the register
+                                                 value keeps the one formed in the
+                                                 cycle before the action. It depends on
+                                                 the decoded address and on whether the
+                                                 capture SRAMs are free, and where that
+                                                 differs the register value is zero, so
+                                                 ``reg_rdata`` is the same.
+================================================ ======================================

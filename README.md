@@ -114,7 +114,8 @@ Open, each failing item in `signoff/pending` with its figure and cause:
 - The routing, drc and lvs rows of `signoff/pending` still cover their whole check, not
   one item each as the slack and electrical rows now do.
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
-  `mutants` passes its bars).
+  `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
+  four can show at the ports (test plan, section Mutants); that is not a proof.
 
 `make signoff` therefore fails: the top's sign-off stays open, and the own view check
 fails on the final layouts (the inputs' differences with the constraints' driver, and
