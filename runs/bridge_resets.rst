@@ -71,7 +71,9 @@ The new layout
 --------------
 
 The rebuilt layout of commit 1fc8337 came out byte for byte as the layout of record
-(final DEF fb29446c), so every difference below comes from the RTL change. Synthesis
+(final DEF fb29446c), so every difference below comes from the RTL change. A clean
+clone of commit 48e7808 in CI built the new layout's final DEF byte for byte as well
+(5b651ff1) and passed all 33 landing checks. Synthesis
 mapped the new RTL to 20,613 cells with 10.3% SLVT, against 20,750 with 12.3%, and
 placement started 24 ps slower on the same sample paths.
 
