@@ -1,3 +1,4 @@
+// xtc_bridge.sv of commit 1fc8337, from before the bridge's reset fixes, kept as a failing input of the power-up check
 // Register-port bridge between cfg_clk and clk.
 // The cfg_clk side captures a request from the port into its own flops and
 // raises a request level, which the clk side synchronizes, acts on once and

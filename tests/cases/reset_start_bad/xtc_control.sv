@@ -1,3 +1,4 @@
+// xtc_control.sv of commit 1fc8337, from before the bridge's reset fixes, kept as a failing input of the power-up check
 // Control plane: register port, tap sets, capture, LMS engine and learning loop.
 module xtc_control
   import xtc_pkg::*;

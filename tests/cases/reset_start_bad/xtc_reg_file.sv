@@ -1,3 +1,4 @@
+// xtc_reg_file.sv of commit 1fc8337, from before the bridge's reset fixes, kept as a failing input of the power-up check
 // Register file of the compute domain.
 // It decides the action cycle of each access that the bridge passes on,
 // decodes the address, keeps the control, status and index registers, turns
