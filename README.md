@@ -22,8 +22,8 @@ fixes, with the floorplan and grid of commit `282efc5` (run records "Register br
 after resets, and the top laid out again" and "South passage under the west SRAM
 column"). The sign-off command ran in full with `--record` on the tile at commit
 `7db6870` (SIGNOFF PASS, 27 checks) and on the top at commit `69d745f` (SIGNOFF OPEN:
-24 checks passed, and routing, drc, lvs, slack and electrical are open, each failing
-item under its own row in `signoff/pending`). The own checks ran on the final layouts
+24 checks passed, and routing, drc, lvs, slack and electrical are open under their
+rows in `signoff/pending`, one row for each failing slack and electrical item). The own checks ran on the final layouts
 of `abc8a39`. `runs/signoff.csv` holds the figures of these runs. Tile figures come
 from the release run and the run at `7db6870`, top figures from the run at `69d745f`,
 unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
