@@ -137,3 +137,7 @@ Left open and unchecked
   of the design review).
 - The order with the configuration reset first and ``rst_n`` high at power-up is not
   run from random starts.
+- The tap control's read decodes (``read_pending``, ``read_live``) also load only while
+  no request is seen. With the refusal, no access acts before they have loaded once
+  with the request low, so they were left as they are, and no run at the ports can
+  tell. This rests on reading the RTL.
