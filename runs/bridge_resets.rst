@@ -130,8 +130,10 @@ was tried in this run.
 Left open and unchecked
 -----------------------
 
-- The top is not signed off. Its failing items stand in ``signoff/pending``, now one
-  row for each slack and electrical item.
+- The top is not signed off. Its failing items stand in ``signoff/pending``, one row
+  for each item. The routing, drc and lvs rows were split by item after the whole run,
+  and those three checks run alone on the same layout (``--only routing,drc,lvs``) are
+  open under them, with no row left over.
 - The flat and route checks do not yet fail on a pending row whose item passes.
 - No run holds a SAVED write that waits for the tap bank through a compute reset (R32
   of the design review).

@@ -22,8 +22,10 @@ fixes, with the floorplan and grid of commit `282efc5` (run records "Register br
 after resets, and the top laid out again" and "South passage under the west SRAM
 column"). The sign-off command ran in full with `--record` on the tile at commit
 `7db6870` (SIGNOFF PASS, 27 checks) and on the top at commit `69d745f` (SIGNOFF OPEN:
-24 checks passed, and routing, drc, lvs, slack and electrical are open under their
-rows in `signoff/pending`, one row for each failing slack and electrical item). The own checks ran on the final layouts
+24 checks passed, and routing, drc, lvs, slack and electrical are open, each failing
+item under its own row in `signoff/pending`; the routing, drc and lvs rows were split
+by item after that run and the three checks run again on the same layout, still
+SIGNOFF OPEN). The own checks ran on the final layouts
 of `abc8a39`. `runs/signoff.csv` holds the figures of these runs. Tile figures come
 from the release run and the run at `7db6870`, top figures from the run at `69d745f`,
 unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
@@ -111,8 +113,6 @@ Open, each failing item in `signoff/pending` with its figure and cause:
 - The top's drc check, on the 143 windows of the die that the deck drew, fails 6 rules
   (3 of 9 items pass), all on the router's markers: 35 in all, spacing on M4 to M7, V5
   and V6.
-- The routing, drc and lvs rows of `signoff/pending` still cover their whole check, not
-  one item each as the slack and electrical rows now do.
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
   `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
   four can show at the ports (test plan, section Mutants); that is not a proof.
