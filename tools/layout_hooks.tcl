@@ -16,6 +16,19 @@ proc keep_routing_layers {nets layers} {
   set_net_routing -layers $layers $found
 }
 
+# Hold repair pads only the ends that miss its margin, and none that meet it
+# narrowly.
+proc hold_missed_only_args {} {
+  return {-hold_missed_only}
+}
+
+# Detailed routing of an ECO's nets on a layout that keeps markers: the
+# router rests after two starts that leave as many markers as it began
+# with, unless it is given time.
+proc eco_route_args {} {
+  return {-droute_time_limit 900}
+}
+
 # The last markers of a detailed route, mended on the routed design.
 proc finish_routes {} {
   set left [finish_route]
