@@ -82,9 +82,11 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-repair_timing -setup -setup_margin $eco_setup_margin
+if {![info exists eco_setup_repair] || $eco_setup_repair} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 unset_case_analysis [get_ports $test_enables]
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin [expr {[info exists eco_hold_missed_only] && $eco_hold_missed_only}]
 # the design rules of what the repairs changed, the test enables' nets among
 # them, where the level asks for it
 if {[info exists repair_enables_last] && $repair_enables_last} {
@@ -130,12 +132,22 @@ foreach net $touched {
 global_route -end_incremental
 
 if {[llength $touched] > 0} {
+  # A level whose route keeps markers that no pass clears gives the router
+  # the layout tool's settings for that, and its last markers are mended as
+  # at the route stage.
+  set keeps_markers [expr {[info exists eco_route_keeps_markers] && $eco_route_keeps_markers}]
   set route_args {}
+  if {$keeps_markers} {
+    set route_args [eco_route_args]
+  }
   if {[info exists eco_route_iterations]} {
-    set route_args [list -droute_end_iter $eco_route_iterations]
+    lappend route_args -droute_end_iter $eco_route_iterations
   }
   detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer {*}$route_args \
     -top_routing_layer $max_routing_layer -verbose 1
+  if {$keeps_markers} {
+    finish_routes
+  }
 }
 
 filler_placement $fill_cells

@@ -30,6 +30,12 @@ if {[llength $corners] > 1} {
 proc before_repair {} {}
 proc keep_routing_layers {nets layers} {}
 proc finish_routes {} {}
+proc hold_missed_only_args {} {
+  return {}
+}
+proc eco_route_args {} {
+  return {}
+}
 proc extract_layout {keep_faults} {
   extract_parasitics
 }
@@ -60,7 +66,7 @@ proc worst_slack {side} {
 # wire. Where the level asks for it, each new cell that stands farther than
 # hold_move_distance from the loads it serves moves to them, and the net's
 # own driver keeps the wire.
-proc repair_hold {margin} {
+proc repair_hold {margin {missed_only 0}} {
   global hold_buffer_percent hold_delay_cells hold_cells_at_loads hold_setup_margin hold_move_distance
   set block [ord::get_db_block]
   set before [dict create]
@@ -74,6 +80,9 @@ proc repair_hold {margin} {
   }
   if {[info exists hold_setup_margin]} {
     lappend args -setup_margin $hold_setup_margin
+  }
+  if {$missed_only} {
+    lappend args {*}[hold_missed_only_args]
   }
   if {[info exists hold_delay_cells]} {
     unset_dont_use [get_lib_cells $hold_delay_cells]

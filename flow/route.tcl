@@ -42,6 +42,24 @@ if {[info exists repair_after_global_route] && $repair_after_global_route} {
   puts "route: repaired on the global routes, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
 }
 
+# Where the level asks for it, hold alone is repaired on the global routes'
+# parasitics, at the ends that miss its margin, so that the ECO stage has
+# little to route again.
+if {[info exists hold_after_global_route] && $hold_after_global_route} {
+  global_route -start_incremental
+  unset_case_analysis [get_ports $scan_enables]
+  repair_hold $global_route_hold_margin 1
+  set_case_analysis 0 [get_ports $scan_enables]
+  detailed_placement
+  if {[info exists route_with_overflow] && $route_with_overflow} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/route_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $build/route_congestion.rpt
+  }
+  estimate_parasitics -global_routing
+  puts "route: hold repaired on the global routes, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
+}
+
 # The kit's LEF has no antenna rules, so this finds nothing on ASAP7; a
 # violation on another kit stops the stage for its diodes to be named.
 set antenna_nets [check_antennas]

@@ -4,9 +4,10 @@
 set utilization 0.62
 
 # Placement adds port buffers, the test enables' trees and the buffering of
-# the long buses, 23% of the area at the last run, so the strips are sized
-# for the placed design.
-set placement_growth 1.23
+# the long buses, 29% of the area on the layout of commit abc8a39, so the
+# strips are sized for the placed design. The rows that this adds relieved
+# the north strip, where long nets had gone round by twice their length.
+set placement_growth 1.30
 set aspect_ratio 1.25
 set core_margin 0.54
 set macro_halo 1.08
@@ -79,7 +80,9 @@ set route_iterations 16
 # ECO, the timing and the checks run on the layout; the route check and the
 # sign-off report them.
 set extract_with_faults 1
-set eco_route_iterations 3
+
+# The ECO's route may take as many iterations as the route stage.
+set eco_route_iterations 16
 
 # pins, by edge and stretch as shares of the edge from its west or south end;
 # the first group that a pin matches holds. The sample ports stand at the
@@ -231,17 +234,33 @@ set hold_cells_at_loads 1
 set hold_move_distance 10
 set hold_setup_margin 20
 
+# Hold is repaired once more on the global routes, where the tree's
+# estimate had left 41 ends missing by up to 21.5 ps at SS on the routed
+# layout of the wider strips. Detailed routing then took up to 11.5 ps more
+# from ends that the global routes' estimate had met, so the margin there
+# is 12 ps.
+set hold_after_global_route 1
+set global_route_hold_margin 12
+
 # No repair on the global routes (repair_after_global_route): on the layout
 # of commit c387b65 it took setup from -268.8 to -422.0 ps and hold repair
 # there from -71 to -121 ps, and its cells took the global route from 4,929
 # tracks over 115% to 54,376 with 47 edges short, after which the detailed
 # route left 51,992 markers (5,226 on the layout before).
 
-# ECO on the routed design, by the layout tool's own repair, which takes back
-# a round that made timing worse
+# ECO on the routed design: hold repair on the extracted parasitics, and the
+# touched nets routed again. The layout tool's own repair of routed designs
+# declines a route that keeps the SRAM pins' markers. Hold repair pads only
+# the ends that miss: with those that met narrowly padded too, it took 2,412
+# delay cells for 133 ends. Setup repair there resized cells on 759 nets
+# and gained nothing, so it is left out. The router rests at once on this
+# layout unless it is given time, and its route leaves about 500 markers
+# more at the SRAM pins than the route stage, however few nets it takes.
 set eco_setup_margin 0
 set eco_hold_margin 2
-set routed_repair_rounds 3
+set eco_hold_missed_only 1
+set eco_setup_repair 0
+set eco_route_keeps_markers 1
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
