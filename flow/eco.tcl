@@ -15,6 +15,88 @@ foreach name $corners {
 }
 puts "eco: routed, worst setup slack [worst_slack max] ps, hold [worst_slack min] ps"
 
+# The floorplan carries the ends of M5 straps on to a rail within reach, and
+# did so for straps of the SRAMs' own grid too: above the tap bank one such
+# end crossed the strip grid's strap of the other net 36 nm beside it. Those
+# ends and their via stacks are taken out.
+proc remove_sram_strap_ends {} {
+  global strap_width
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr {round($strap_width * $dbu)}]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set removed 0
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set straps {}
+    set candidates {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5" || [$sbox xMax] - [$sbox xMin] != $width} {
+          continue
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        foreach box $srams {
+          if {$x < [$box xMin] || $x > [$box xMax]} {
+            continue
+          }
+          if {[$sbox yMin] < [$box yMax] && [$sbox yMax] > [$box yMin]} {
+            lappend straps [list $x [$sbox yMin] [$sbox yMax]]
+          } elseif {[$sbox yMax] - [$sbox yMin] <= $dbu} {
+            lappend candidates $sbox
+          }
+        }
+      }
+    }
+    # an end touches a strap of the SRAMs' grid at one side only; a piece
+    # that joins two of them across the gap between SRAMs stays
+    set ends {}
+    foreach sbox [lsort -unique $candidates] {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set sides 0
+      foreach strap $straps {
+        lassign $strap sx sy1 sy2
+        if {$sx == $x && ($sy2 == [$sbox yMin] || $sy1 == [$sbox yMax])} {
+          incr sides
+        }
+      }
+      if {$sides == 1} {
+        lappend ends $sbox
+      }
+    }
+    foreach sbox $ends {
+      puts [format "eco: end of an SRAM %s strap at x %.3f, y %.3f to %.3f taken out" $name \
+        [expr {([$sbox xMin] + [$sbox xMax]) / 2.0 / $dbu}] [expr {double([$sbox yMin]) / $dbu}] [expr {double([$sbox yMax]) / $dbu}]]
+    }
+    set gone {}
+    foreach sbox $ends {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      lappend gone $sbox
+      foreach swire [$net getSWires] {
+        foreach via [$swire getWires] {
+          if {[$via isVia] && ([$via xMin] + [$via xMax]) / 2 == $x
+              && ([$via yMin] + [$via yMax]) / 2 >= [$sbox yMin] && ([$via yMin] + [$via yMax]) / 2 <= [$sbox yMax]} {
+            lappend gone $via
+          }
+        }
+      }
+    }
+    foreach sbox [lsort -unique $gone] {
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+  return $removed
+}
+if {[info exists eco_remove_sram_strap_ends] && $eco_remove_sram_strap_ends} {
+  remove_sram_strap_ends
+}
+
 # Where the level asks for it, the layout tool's own repair of the routed
 # design runs instead of the steps below: it extracts, repairs, routes the
 # touched nets and takes back a round that made timing or the route worse.
@@ -80,13 +162,47 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+# A level that routes its ECO afresh keeps the route stage's guides until the
+# repairs are done; the others route only the touched nets again.
+set afresh [expr {[info exists eco_route_afresh] && $eco_route_afresh}]
+if {!$afresh} {
+  global_route -start_incremental
+}
 
 if {![info exists eco_setup_repair] || $eco_setup_repair} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
 unset_case_analysis [get_ports $test_enables]
+
+# Inputs of hardened blocks whose hold is closer than the level's margin for
+# them get a buffer at the pin, where setup has room for it, ahead of the
+# hold repair, which would put a delay cell there. A route afresh moved their
+# hold by up to 15 ps, more than any other ends'.
+if {[info exists block_hold_margin]} {
+  set padded 0
+  foreach path [find_timing_paths -path_delay min -slack_max $block_hold_margin -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set pin [$path endpoint]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+    if {$setup eq "" || [$setup slack] * 1e12 < $block_hold_setup_room} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set box [$iterm getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $block_hold_cell -load_pins $pin \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+      -buffer_name block_hold_$padded -net_name block_hold_$padded
+    incr padded
+  }
+  puts "eco: $padded block inputs padded for hold"
+}
 repair_hold $eco_hold_margin [expr {[info exists eco_hold_missed_only] && $eco_hold_missed_only}]
+
 # the design rules of what the repairs changed, the test enables' nets among
 # them, where the level asks for it
 if {[info exists repair_enables_last] && $repair_enables_last} {
@@ -123,13 +239,39 @@ foreach net [signal_nets] {
 }
 set removed [expr {[dict size $masters] - ([llength [$block getInsts]] - $changed)}]
 puts "eco: $changed cells new or resized, $removed removed, [llength $touched] nets to route again"
+if {$afresh && [llength $touched] > 0} {
+  # Every wire goes and the design is routed again as at the route stage:
+  # an incremental route on this layout reroutes the nets that keep markers
+  # in a few passes, and left about 500 markers more at the SRAM pins and
+  # along the tiles' south edges than the route stage, some of them in the
+  # GDS.
+  foreach net [signal_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  source flow/route_layers.tcl
+  global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+  set route_args {}
+  if {[info exists route_iterations]} {
+    set route_args [list -droute_end_iter $route_iterations]
+  }
+  detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer {*}$route_args \
+    -top_routing_layer $max_routing_layer -verbose 1
+  finish_routes
+  set touched {}
+}
+
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
+if {!$afresh} {
+  global_route -end_incremental
+}
 
 if {[llength $touched] > 0} {
   # A level whose route keeps markers that no pass clears gives the router

@@ -248,19 +248,38 @@ set global_route_hold_margin 12
 # tracks over 115% to 54,376 with 47 edges short, after which the detailed
 # route left 51,992 markers (5,226 on the layout before).
 
-# ECO on the routed design: hold repair on the extracted parasitics, and the
-# touched nets routed again. The layout tool's own repair of routed designs
-# declines a route that keeps the SRAM pins' markers. Hold repair pads only
-# the ends that miss: with those that met narrowly padded too, it took 2,412
-# delay cells for 133 ends. Setup repair there resized cells on 759 nets
-# and gained nothing, so it is left out. The router rests at once on this
-# layout unless it is given time, and its route leaves about 500 markers
-# more at the SRAM pins than the route stage, however few nets it takes.
+# ECO on the routed design: hold repair on the extracted parasitics, then the
+# design routed afresh. The layout tool's own repair of routed designs
+# declines a route that keeps the SRAM pins' markers, and a route of the
+# touched nets alone left about 500 markers more at the SRAM pins and along
+# the tiles' south edges, however few nets it took (34 nets: 1,324 markers
+# to 1,838), some of them in the GDS. Hold repair pads only the ends that
+# miss: with those that met narrowly padded too, it took 2,412 delay cells
+# for 133 ends. Setup repair there resized cells on 759 nets and gained
+# nothing, so it is left out. The margin covers the flow's extraction
+# against sign-off's, which read 3.5 ps apart on scan_in[3] into tile 0.
 set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_hold_margin 6
 set eco_hold_missed_only 1
 set eco_setup_repair 0
 set eco_route_keeps_markers 1
+set eco_route_afresh 1
+
+# The floorplan carries the ends of M5 straps on to a rail within reach, and
+# with the strips of 22 rows it did so for four straps of the SRAMs' own
+# grid: above the tap bank one crossed the strip grid's VSS strap 36 nm
+# beside it, a short of VDD to VSS. The ECO takes those ends out, since a
+# change of the floorplan's grid moves the whole placement.
+set eco_remove_sram_strap_ends 1
+
+# The route afresh moved the hold of the tiles' inputs by up to 20 ps, and
+# left up to 12 of them missing by 4.5 ps where the ECO's repair had met its
+# margin. Those within 30 ps of missing get a buffer at the pin where setup
+# has 60 ps to spare; a delay cell there drove up to 26.2 fF of the tile's
+# pin against its limit of 23.0 fF.
+set block_hold_margin 30
+set block_hold_setup_room 60
+set block_hold_cell BUFx2_ASAP7_75t_L
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
