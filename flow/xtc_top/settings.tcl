@@ -274,11 +274,12 @@ set eco_remove_sram_strap_ends 1
 
 # The route afresh moved the hold of the tiles' inputs by up to 20 ps, and
 # left up to 12 of them missing by 4.5 ps where the ECO's repair had met its
-# margin. Those within 30 ps of missing get a buffer at the pin where setup
-# has 60 ps to spare; a delay cell there drove up to 26.2 fF of the tile's
-# pin against its limit of 23.0 fF.
-set block_hold_margin 30
-set block_hold_setup_room 60
+# margin. Those within 25 ps of missing get a buffer at the pin where setup
+# has 50 ps to spare; a delay cell there drove up to 26.2 fF of the tile's
+# pin against its limit of 23.0 fF. With 30 and 60 ps the 370 buffers took
+# slew over its limit at 348 pins.
+set block_hold_margin 25
+set block_hold_setup_room 50
 set block_hold_cell BUFx2_ASAP7_75t_L
 
 # fill
