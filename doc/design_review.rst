@@ -241,7 +241,7 @@ was served and the compute reset came to refuse requests.
      - None needed for the limits. The channels are 2.268 um against at most 12 um, the
        die is 307.71 x 222.21 um (68,375 um2 against the goal of 71,000), the aspect goes
        from 1.381 to 1.385, and the strips gain about 9 um2 of rows, which their sizing
-       for 62% takes up. The plan now gives the die of 307.71 x 222.21 um.
+       for 62% takes up. The plan gives the die's size.
      - floorplan check (channels and utilization) and the die area goal of the sign-off
    * - R14
      - Every tile meets the top's tracks as the first one does only if ``u_tile0`` does.

@@ -13,16 +13,17 @@ register port.
 Every figure below is read from the layouts, the views or the constraints. Top figures
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
 ``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, that of
-commit ``1cb319c``, that of commit ``b461ec6``, that of commit ``282efc5`` or that of
-commit ``abc8a39``, the top's present layout of record. The outline, the pins and the supply pins are those of commit
-``1cb319c``, and the later layouts keep them. No layout of the top is signed off (timing, routing and drop are
-open, as the README lists), so its figures describe the block as it stands, not as it
-will be handed off.
+commit ``1cb319c``, that of commit ``b461ec6``, that of commit ``282efc5``, that of
+commit ``abc8a39`` or that of commit ``fbdeece``, the top's present layout of record.
+The outline, the pins and the supply pins are those of commit ``fbdeece``, whose strips
+are 1.35 um taller than before. No layout of the top is signed off (timing, routing
+and drc are open, as the README lists), so its figures describe the block as it
+stands, not as it will be handed off.
 
 Outline and pins
 ----------------
 
-The block is 307.706 um wide and 222.210 um high (68,375 um2), with its origin at the
+The block is 307.706 um wide and 223.560 um high (68,791 um2), with its origin at the
 lower left corner and every shape of its GDS inside that outline. Signal pins stand on
 M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges.
 Signals route inside the block on M1 to M7, so the chip may route over it on M8 and M9
@@ -32,15 +33,15 @@ edge and from the south end of a vertical edge.
 ============================= ===== ======================== =================== ====================
 pins                          edge  position (um)            layers              to or from
 ============================= ===== ======================== =================== ====================
-``in_data``, ``in_valid``     west  179.15 to 221.34         M4 (293), M6 (220)  DAC gearbox
-``out_data``                  east  179.29 to 221.34         M4 (293), M6 (219)  DAC
-``out_valid``                 east  166.67                   M6                  DAC
-``fb_data``, ``fb_valid``     south 277.21 to 298.24         M5 (147), M7 (110)  monitor receiver
-``rx_in``                     north 46.24 to 254.03          M5 (450), M7 (62)   ADC
-``rx_out``                    south 46.24 to 254.03          M5 (450), M7 (62)   receive DSP
-``reg_*``, ``cfg_clk``,       north 269.44 to 284.27         M5 (47), M7 (32)    configuration bus
+``in_data``, ``in_valid``     west  180.59 to 222.78         M4 (294), M6 (219)  DAC gearbox
+``out_data``                  east  180.69 to 222.78         M4 (293), M6 (219)  DAC
+``out_valid``                 east  167.77                   M4                  DAC
+``fb_data``, ``fb_valid``     south 277.64 to 298.67         M5 (147), M7 (110)  monitor receiver
+``rx_in``                     north 46.24 to 255.04          M5 (449), M7 (63)   ADC
+``rx_out``                    south 46.24 to 255.04          M5 (449), M7 (63)   receive DSP
+``reg_*``, ``cfg_clk``,       north 265.55 to 282.40         M5 (46), M7 (33)    configuration bus
 ``cfg_rst_n``
-``clk``                       north 151.31                   M7
+``clk``                       north 153.66                   M5
 ``rst_n``                     north 163.02                   M7
 ``scan_*``, ``test_mode``     north 0.73 to 46.10            M5 (73), M7 (53)    tester
 ============================= ===== ======================== =================== ====================
@@ -53,7 +54,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS. Its supply pins are the M9 straps of its grid, 28
-for VDD and 29 for VSS, 1.6 um wide and running from y = 0.531 um to y = 221.679 um.
+for VDD and 29 for VSS, 1.6 um wide and running from y = 0.531 um to y = 223.029 um.
 Each rail repeats every 10.8 um, the first VSS strap from x = 2.44 um and the first VDD
 strap from x = 7.84 um, so the two rails alternate every 5.4 um. The chip's grid must
 connect to every strap of both rails.
@@ -74,7 +75,8 @@ and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its shar
 with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.71% in
 all. The layout of commit ``282efc5``, with the west SRAM column raised, drops 1.36% on
 VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's), and that of
-commit ``abc8a39``, laid out again on the same floorplan, the same at 258.8 mW. The
+commit ``abc8a39``, laid out again on the same floorplan, the same at 258.8 mW, as
+does that of commit ``fbdeece``, with its taller strips, at 259.4 mW. The
 analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank, above the
 specification's 3 mW and 1 mW.
 
@@ -120,7 +122,8 @@ the budgets suggest. On that of commit ``b461ec6`` only the feedback group stand
 its mean by more than 32 ps (39.3 ps at SS in the clocks check). On that of commit
 ``282efc5`` every group keeps within 32 ps (the feedback group 18.1 ps at SS in the
 skew check), and so it does on that of commit ``abc8a39`` (18.3 ps at most in the
-clocks check, the sample group 16.5 ps at SS in the skew check).
+clocks check) and on that of commit ``fbdeece`` (16.6 ps at most in the clocks check,
+the feedback group 16.7 ps at SS in the skew check).
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
@@ -232,8 +235,9 @@ outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, 
 with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
 (``in_data[316]`` at SS). On that of commit ``1cb319c`` they differ by up to 44.9 ps on
 setup and 34.9 ps on hold (``in_data[186]`` at SS), and on that of commit ``abc8a39``
-by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), with the LEF
-and GDS agreeing.
+by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), and on that of
+commit ``fbdeece`` by up to 44.0 ps on setup and 36.7 ps on hold (``scan_in[34]`` at SS,
+174 and 201 ports beyond the margin), with the LEF and GDS agreeing.
 
 ================================== ================= ==================================
 comparison                         top               tile

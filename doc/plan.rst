@@ -473,11 +473,13 @@ then meets the top's M3 and M5 tracks as the first one does. At the narrowest pi
 nm off the top's M5 tracks, and the router's drops to their M5 tap pins left about
 1,400 markers along the south channel, against some 30 at each of tiles 0 and 4.
 The SRAM columns with their lane and halos add about 42 um to the east. The top's own
-cells (about 4,300 um2 placed) at 62% need about 7,000 um2 of rows, which the north and
-south strips and the east region give. The top's floorplan then came to 306.84 x
-210.33 um, 1.46:1 against the planned 1.25:1, before the routing channels along the
-tiles' pin edges were added. With them, and with the tile pitch on the grid, it is
-307.71 x 222.21 um (1.385:1, 68,375 um2).
+cells synthesize to about 3,620 um2, and placement adds 30% (port buffers, the test
+enables' trees and the buffering of the long buses), so at 62% they need about 7,600
+um2 of rows, which the north and south strips (22 rows each) and the east region give.
+The top's floorplan came to 306.84 x 210.33 um, 1.46:1 against the planned 1.25:1,
+before the routing channels along the tiles' pin edges were added. With them, with the
+tile pitch on the grid and with the strips sized for the placed design, it is 307.71 x
+223.56 um (1.376:1, 68,791 um2).
 
 A taller and narrower tile of the same area brings the die back, because the top's
 floorplan takes its width from the tile row and its height from the tile and the

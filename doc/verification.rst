@@ -182,7 +182,10 @@ corner's Liberty and no delays. The netlists are ``build/xtc_top/xtc_top.v`` and
 ``build/xtc_tile/xtc_tile.v`` unless ``BENCH_FINAL_TOP`` and ``BENCH_FINAL_TILE`` name
 others.
 
-Each run starts from random register values, with seeds 1 and 2. A four-state run
+Each run starts from random register values, with seeds 1 and 2. On the top's layout
+of commit ``fbdeece``, whose ECO adds a buffer at 252 of the tiles' inputs, both runs
+pass from both seeds, and the scan shift through all 62 chains passes on its final
+netlists. A four-state run
 from X cannot be used here, because the ``clk`` side of the register bridge is never
 reset. Its levels stay unknown in the netlist, and ``reg_ack`` reads X from the second
 cycle after the configuration reset ends.

@@ -415,3 +415,25 @@ The record of each run is in the file that the last column names.
      - 1,448 markers (route stage), 96 shorts
      - 5,084.0
      - bridge_resets.rst
+   * - trials: long nets held to their span, port buffers at pins, sample registers at the west end, estimates from the extraction rules, ECO variants
+     - changes not landed
+     - top
+     - route to final
+     - -150.1 / -135.8 (placed) / -816.0 (tree) / -102.3 / see record
+     - see record
+     - see record
+     - not read
+     - see record
+     - not read
+     - top_strips_growth.rst
+   * - strips sized for the placed design, hold on the global routes, ECO of hold routed afresh; top from synthesis
+     - fbdeece (sign-off at 54f267a)
+     - top
+     - final (sign-off)
+     - -59.0
+     - -433 (31 ends)
+     - passes (SS, TT), -0.7 (FF, 2 ends)
+     - 0 (global route)
+     - 1,324 markers (route stage), 51 shorts
+     - 5,375.0
+     - top_strips_growth.rst

@@ -19,16 +19,16 @@ xtc_top,bench_latency_cycles,6
 xtc_top,bench_lms_cycles_per_tap,4096.7
 xtc_top,bench_subcarrier_gsps,12
 xtc_top,bench_swap_latency_cycles,0
-xtc_top,cell_area_um2,5084
-xtc_top,core_area_um2,67801.1
-xtc_top,die_area_um2,68375.4
+xtc_top,cell_area_um2,5375.05
+xtc_top,core_area_um2,68215
+xtc_top,die_area_um2,68790.8
 xtc_top,excepted_endpoints,848
 xtc_top,exceptions,16
-xtc_top,hold_slack_ns,-0.003078
+xtc_top,hold_slack_ns,-0.000655
 xtc_top,max_delays_ns,5.64
 xtc_top,period_ns,0.64
-xtc_top,power_mw,258.841
-xtc_top,setup_slack_ns,-0.164744
+xtc_top,power_mw,259.361
+xtc_top,setup_slack_ns,-0.059012
 xtc_top,synth_cells,20596
 xtc_top,timed_endpoints,39341
-xtc_top,wire_length_um,956578
+xtc_top,wire_length_um,903656

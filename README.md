@@ -17,17 +17,17 @@ register port and nine SRAMs around them.
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
-commit `abc8a39`, laid out again from synthesis after the register bridge's reset
-fixes, with the floorplan and grid of commit `282efc5` (run records "Register bridge
-after resets, and the top laid out again" and "South passage under the west SRAM
-column"). The sign-off command ran in full with `--record` on the tile at commit
-`7db6870` (SIGNOFF PASS, 27 checks) and on the top at commit `69d745f` (SIGNOFF OPEN:
-24 checks passed, and routing, drc, lvs, slack and electrical are open, each failing
-item under its own row in `signoff/pending`; the routing, drc and lvs rows were split
-by item after that run and the three checks run again on the same layout, still
-SIGNOFF OPEN). The own checks ran on the final layouts
-of `abc8a39`. `runs/signoff.csv` holds the figures of these runs. Tile figures come
-from the release run and the run at `7db6870`, top figures from the run at `69d745f`,
+commit `fbdeece`, laid out again from synthesis with its strips sized for the placed
+design, hold repaired once more on the global routes and an ECO of hold that routes
+the design afresh (run record "Top laid out again: strips sized for the placed design,
+and an ECO routed afresh"). The sign-off command ran in full with `--record` on the
+tile at commit `615d090` (SIGNOFF PASS, 27 checks; the tile's layout is unchanged since
+commit `7db6870`) and on the top at commit `54f267a` (SIGNOFF OPEN: 24 checks passed, and routing, drc,
+lvs, slack and electrical are open, each failing item under its own row in
+`signoff/pending`). The own checks
+ran on the final layouts of `fbdeece`. `runs/signoff.csv` holds the figures of these
+runs. Tile figures come from the release run and the run at `615d090`, top figures
+from the run at `54f267a`,
 unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 | target | specification | measured | source |
@@ -42,18 +42,18 @@ unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 | mutants caught | 28 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -164.7 ps, 1,128 ends (TNS -29.2 ns); -10.5 ps at TT (4 ends), passes at FF; outputs -51.7 ps (2 ends) (open; -134.3 ps over 307 ends on the layout of `282efc5`) | sign-off `slack` |
-| hold slack, top | 0 | -3.1 ps at SS (1 end), -1.2 ps at TT (2 ends), -1.8 ps at FF (4 ends), in both modes (open; -7.1 ps at TT and -8.9 ps at FF on the layout of `282efc5`) | sign-off `slack` |
-| flat timing, both levels' final netlists, clocks propagated | 0 | setup -179.1 ps (SS), passes at FF; hold -4.1 ps at SS and -6.2 ps at FF in both modes (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 48.9 ps at SS, 40.8 at TT, 48.0 at FF | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 18.3 ps at most (sign-off), the sample group 16.5 ps at SS (skew check) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,448 markers after the route stage, 2,927 in both reports (open) | route check |
-| power, workload run at TT | reported | tile 18.5 mW, top 258.8 mW with its tiles | sign-off `power` |
+| setup slack at SS, top | 0 | -59.0 ps, 31 ends (TNS -0.43 ns); passes at TT and FF, outputs pass (open) | sign-off `slack` |
+| hold slack, top | 0 | passes at SS and TT; -0.7 ps at FF (2 ends), in both modes (open) | sign-off `slack` |
+| flat timing, both levels' final netlists, clocks propagated | 0 | setup -100.9 ps (SS), passes at FF; hold -42.2 ps at SS and -9.4 ps at FF in both modes, at the output ports (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 70.5 ps at SS, 41.9 at TT, 34.4 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 16.6 ps at most (sign-off), 16.7 ps at most at SS (skew check) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,324 markers after the route stage and 1,307 after the ECO, 2,695 in both reports (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 259.4 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.36% VDD, 1.42% VSS | sign-off `ir` |
-| SLVT share | at most 28% | tile 5.5%, top 6.3% (final) | SLVT check |
+| SLVT share | at most 28% | tile 5.5%, top 6.1% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
-| utilization, top | 62% | 50.0% at the floorplan, 64.7% placed, 70.3% final (open) | floorplan and route checks |
-| aspect of the die | about 1.25:1 | 307.71 x 222.21 um, 1.385:1 (open) | floorplan log |
+| utilization, top | 62% | 47.3% at the floorplan, 61.9% placed, 70.3% final (open) | floorplan and route checks |
+| aspect of the die | about 1.25:1 | 307.71 x 223.56 um, 1.376:1 (open) | floorplan log |
 | channels between tiles | at most 12 um | 2.27 um | floorplan check |
 | scan chain length | at most 500 flops | 472 (top), all 62 chains shift on the final netlists | scan check |
 | equivalence of the last netlists | proved | both levels, after the ECO stage | `make equiv-tile equiv-top`, sign-off `equiv` |
@@ -94,28 +94,30 @@ sign-off `clocks` passes).
 
 Open, each failing item in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 164.7 ps (1,128 ends) and at TT by 10.5 ps, the
-  outputs by 51.7 ps, and hold by 3.1 ps at SS, 1.2 ps at TT and 1.8 ps at FF, in both
-  modes (sign-off). The worst paths run from the sample inputs on the west edge to their
-  registers along the north strip, whose own driver takes the wire. The layout of
-  commit `282efc5`, rebuilt unchanged, still reads -134.3 ps over 307 ends: the
-  bridge's change moved synthesis and placement, and no timing fix was tried on the new
-  layout. The ECO stage ran its repair rounds and undid each, since each round's route
-  added markers at the SRAM pins. Flat timing with propagated clocks reads setup
-  -179.1 ps at SS and hold -4.1 ps at SS and -6.2 ps at FF.
-- Top routing: 1,448 router markers after the route stage; of the route report's
-  1,482, about 1,260 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction
-  between the pin holes, and the macros' own supply stripes beside their pins; R11 of
-  the design review) and 113 along the tiles' south edges; 96 shorts in the GDS.
-- Slew at 396 pins (SS) on long nets of the top's own logic and the tiles' result nets,
-  and one repair buffer over its capacitance limit.
-- The die's aspect (1.385:1); the top's placed and final utilization (64.7% and 70.3%).
-- The top's drc check, on the 143 windows of the die that the deck drew, fails 6 rules
-  (3 of 9 items pass), all on the router's markers: 35 in all, spacing on M4 to M7, V5
-  and V6.
+- Top timing: setup at SS misses by 59.0 ps (31 ends, rx_in into the pass-through's
+  first stage first) and hold at FF by 0.7 ps on two scan paths of the pending tap set,
+  in both modes (sign-off). Flat timing with propagated clocks reads setup -100.9 ps at
+  SS, and hold -42.2 ps at SS and -9.4 ps at FF at the output ports, whose budgets
+  there count from a mean clock arrival that takes in the tiles' registers.
+- Top routing: 1,324 router markers after the route stage and 1,307 after the ECO;
+  about 1,260 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between
+  the pin holes, and the macros' own supply stripes beside their pins; R11 of the
+  design review), the rest along the tiles' south edges; 51 shorts in the GDS.
+- Slew at 268 pins (SS) on long nets of the top's own logic, the tiles' result nets and
+  the nets into the ECO's buffers at the tiles' inputs.
+- The die's aspect (1.376:1); the top's final utilization (70.3%).
+- The top's drc check, on the 143 windows of the die that the deck drew, fails 5 rules
+  with 14 markers, all on the router's markers along the tiles' south edges but one:
+  one rule more than on the layout of commit `282efc5` (4 rules, 21 markers).
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
   `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
   four can show at the ports (test plan, section Mutants); that is not a proof.
+
+The ECO stage keeps two branches that the top's present layout does not take, each
+chosen in a level's settings: the layout tool's repair of routed designs, which the
+top's ECO took up to the layout of commit `abc8a39`, and a route of the touched nets
+alone, which it took on the layout of commit `615d090` (run record "Top laid out
+again: strips sized for the placed design, and an ECO routed afresh").
 
 `make signoff` therefore fails: the top's sign-off stays open, and the own view check
 fails on the final layouts (the inputs' differences with the constraints' driver, and
