@@ -89,8 +89,9 @@ valid and swap nets (none), the top's track budget (`make track-budget`, in the 
 the register bridge's power-up states and its first request after each reset, the
 shift constraints of chain 48's ports on `cfg_clk`, the tile pitch on the top's routing
 grid, the skew across the tiles and the top, the top's static drop (sign-off `ir`
-passes), and the top's clocks (port groups within 32 ps of their mean, clock slew;
-sign-off `clocks` passes).
+passes), the top's clocks (port groups within 32 ps of their mean, clock slew;
+sign-off `clocks` passes), the top's placed utilization (61.9%) and its capacitance
+limits.
 
 Open, each failing item in `signoff/pending` with its figure and cause:
 
