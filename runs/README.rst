@@ -437,3 +437,14 @@ The record of each run is in the file that the last column names.
      - 1,324 markers (route stage), 51 shorts
      - 5,375.0
      - top_strips_growth.rst
+   * - trials for the views with the driver and for drc: port buffers near their pins, input nets held to their span, bands at the tiles' pin edges, ECO variants
+     - changes not landed
+     - top
+     - route to final
+     - -49.2 / -57.7 (sign-off, alone) / see record
+     - see record
+     - see record
+     - not read
+     - 3 rules, 15 markers / 7 rules, 24 markers (drc) / see record
+     - not read
+     - top_views_drc_trials.rst

@@ -110,6 +110,12 @@ Open, each failing item in `signoff/pending` with its figure and cause:
 - The top's drc check, on the 143 windows of the die that the deck drew, fails 5 rules
   with 14 markers, all on the router's markers along the tiles' south edges but one:
   one rule more than on the layout of commit `282efc5` (4 rules, 21 markers).
+- The top's views with the constraints' driver on the inputs differ from the final
+  layout by up to 44.0 ps on setup and 36.7 ps on hold (`scan_in[34]` at SS), against
+  36.4 and 30.9 ps on the layout of commit `282efc5`. Trials for this item and for drc
+  on the layout of `fbdeece` found no layout that meets every listed figure at once
+  (run record "Top's views with the constraints' driver, and drc: trials on the layout
+  of fbdeece").
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
   `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
   four can show at the ports (test plan, section Mutants); that is not a proof.
