@@ -16,6 +16,15 @@ proc keep_routing_layers {nets layers} {
   set_net_routing -layers $layers $found
 }
 
+# Nets freed again of the layers and lengths asked for them before.
+proc free_routing_layers {nets} {
+  set found {}
+  foreach name $nets {
+    lappend found [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+  set_net_routing -reset $found
+}
+
 # Hold repair pads only the ends that miss its margin, and none that meet it
 # narrowly.
 proc hold_missed_only_args {} {
