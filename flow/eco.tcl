@@ -251,6 +251,9 @@ if {$afresh && [llength $touched] > 0} {
       odb::dbWire_destroy $wire
     }
   }
+  # Where the level asks for it, the nets into the blocks' pin edges may take
+  # any layer in this route, where the route stage kept them to a range.
+  set free_block_pin_layers [expr {[info exists eco_free_block_pin_layers] && $eco_free_block_pin_layers}]
   source flow/route_layers.tcl
   global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
   set route_args {}

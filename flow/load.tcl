@@ -29,6 +29,7 @@ if {[llength $corners] > 1} {
 # hooks of the layout tool, if it has any
 proc before_repair {} {}
 proc keep_routing_layers {nets layers} {}
+proc free_routing_layers {nets} {}
 proc finish_routes {} {}
 proc hold_missed_only_args {} {
   return {}

@@ -26,7 +26,12 @@ if {[info exists block_pin_layers]} {
       }
     }
     set nets [lsort -unique $nets]
-    keep_routing_layers $nets $layers
-    puts "route: [llength $nets] nets into $pin_pattern kept to $layers"
+    if {[info exists free_block_pin_layers] && $free_block_pin_layers} {
+      free_routing_layers $nets
+      puts "route: [llength $nets] nets into $pin_pattern freed of the layers $layers"
+    } else {
+      keep_routing_layers $nets $layers
+      puts "route: [llength $nets] nets into $pin_pattern kept to $layers"
+    }
   }
 }

@@ -58,8 +58,8 @@ set clock_routing_layers M5-M7
 
 
 # The tiles' south edge has more tap pins than M7 over the tile has tracks,
-# so the nets into them keep to M3 to M6 and reach the pins on M3 and M5 from
-# the channel below the tile row.
+# so in the route stage the nets into them keep to M3 to M6 and reach the
+# pins on M3 and M5 from the channel below the tile row.
 set block_pin_layers {tap_* M3-M6}
 
 # The global route of the top closed without overflow once the channels
@@ -264,6 +264,12 @@ set eco_hold_missed_only 1
 set eco_setup_repair 0
 set eco_route_keeps_markers 1
 set eco_route_afresh 1
+
+# In the ECO's route afresh the tap nets may take any layer. Kept to M3 to
+# M6 there, they left 36 to 131 router markers along the tiles' south edges
+# in eight trial ECOs ("more nets than tracks" at the pins), some of which
+# the drc deck's windows caught; free, none in two.
+set eco_free_block_pin_layers 1
 
 # The floorplan carries the ends of M5 straps on to a rail within reach, and
 # with the strips of 22 rows it did so for four straps of the SRAMs' own
