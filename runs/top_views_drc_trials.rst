@@ -108,6 +108,19 @@ as above, nets of 40 um or more       -84.9 ps, hold -18.7 ps at SS (TNS -0.27 n
 as above, those nets on M6 and M7     -130.2 ps, hold -22.4 ps at SS
 ECO with vias kept inside pins (M3    no change, with and without the held nets (the ECO of fbdeece
 to M5) in its route afresh            came out byte for byte again)
+ECO with the nets into the tiles'     more markers away from the SRAMs: 111 and 131 along the tiles'
+tap pins routed first, with and       south edges (36 to 41 without), 1,423 and 1,458 in all; -81.0
+without the held nets                 and -80.6 ps, hold -7.2 and -7.8 ps at FF
+ECO with the nets into the tiles'     none of the router's markers along the tiles' south edges, 1,291
+tap pins free of their M3 to M6       in all (38 away from the SRAMs); sign-off: setup -57.2 ps (19
+range in its route afresh             ends), hold passes at every corner (+2.0 ps), capacitance
+                                      passes, slew 262, 119 and 78 pins; drc 2 rules, 5 markers
+                                      (M3.S.6 1, M4.S.2 4); views 38.7 and 33.6 ps (``scan_in[40]``);
+                                      kept (commit 1a06d6e)
+as above, with the tile inputs'       views 32.3 and 29.5 ps (``scan_in[30]``, ``in_data[199]``);
+buffers kept and the input nets held  sign-off: setup -52.6 ps, hold passes, capacitance passes, but
+to 1.2 times their span               slew at 321 pins at SS, and drc 3 rules, 5 markers (M3.S.6 1,
+                                      M6.S.2 2, V6 2), 65 markers away from the SRAMs
 register and feedback inputs within   1,398 markers after the route stage; hold -19.5 ps at FF (TNS
 40 um, and the ECO with held nets     -1.98 ns); views 42.8 ps at ``scan_in[34]``
 scan inputs within 80 um, register    -117.7 ps after the tree (TNS -1.14 ns), -77.0 ps final with
