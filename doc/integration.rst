@@ -14,9 +14,10 @@ Every figure below is read from the layouts, the views or the constraints. Top f
 come from the layout of commit ``38bd300``, tile figures from the layout of commit
 ``abf077b``, unless a paragraph names the layout of commit ``de0be0f``, that of
 commit ``1cb319c``, that of commit ``b461ec6``, that of commit ``282efc5``, that of
-commit ``abc8a39`` or that of commit ``fbdeece``, the top's present layout of record.
-The outline, the pins and the supply pins are those of commit ``fbdeece``, whose strips
-are 1.35 um taller than before. No layout of the top is signed off (timing, routing
+commit ``abc8a39``, that of commit ``fbdeece`` or that of commit ``1a06d6e``, the top's
+present layout of record, which is that of ``fbdeece`` with its ECO routed again with
+the tap nets free of their layer range. The outline, the pins and the supply pins are
+those of both, whose strips are 1.35 um taller than before. No layout of the top is signed off (timing, routing
 and drc are open, as the README lists), so its figures describe the block as it
 stands, not as it will be handed off.
 
@@ -76,7 +77,8 @@ with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.
 all. The layout of commit ``282efc5``, with the west SRAM column raised, drops 1.36% on
 VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's), and that of
 commit ``abc8a39``, laid out again on the same floorplan, the same at 258.8 mW, as
-does that of commit ``fbdeece``, with its taller strips, at 259.4 mW. The
+does that of commit ``fbdeece``, with its taller strips, at 259.4 mW, and that of
+commit ``1a06d6e`` at 259.5 mW. The
 analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank, above the
 specification's 3 mW and 1 mW.
 
@@ -122,8 +124,10 @@ the budgets suggest. On that of commit ``b461ec6`` only the feedback group stand
 its mean by more than 32 ps (39.3 ps at SS in the clocks check). On that of commit
 ``282efc5`` every group keeps within 32 ps (the feedback group 18.1 ps at SS in the
 skew check), and so it does on that of commit ``abc8a39`` (18.3 ps at most in the
-clocks check) and on that of commit ``fbdeece`` (16.6 ps at most in the clocks check,
-the feedback group 16.7 ps at SS in the skew check).
+clocks check), on that of commit ``fbdeece`` (16.6 ps at most in the clocks check,
+the feedback group 16.7 ps at SS in the skew check) and on that of commit ``1a06d6e``
+(17.6 ps at most in the clocks check, the feedback group 18.6 ps at SS in the skew
+check).
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
@@ -237,7 +241,14 @@ with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
 setup and 34.9 ps on hold (``in_data[186]`` at SS), and on that of commit ``abc8a39``
 by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), and on that of
 commit ``fbdeece`` by up to 44.0 ps on setup and 36.7 ps on hold (``scan_in[34]`` at SS,
-174 and 201 ports beyond the margin), with the LEF and GDS agreeing.
+174 and 201 ports beyond the margin), and on that of commit ``1a06d6e`` by up to 38.7 ps
+on setup and 33.6 ps on hold (``scan_in[40]`` at SS, 172 and 222 ports beyond the
+margin), with the LEF and GDS agreeing and the views with ideal inputs within 0.9 ps.
+The difference follows the wire from an input's pin to its port buffer: on the layout
+of ``fbdeece`` it stays within 5.7 ps where the buffer stands within 40 um of its pin,
+and passes 10 ps only on nets of 79 um of wire or more. An integrator who drives these
+inputs through a resistive net of its own should time them with the block's netlist
+and SPEF rather than its Liberty view.
 
 ================================== ================= ==================================
 comparison                         top               tile

@@ -448,3 +448,14 @@ The record of each run is in the file that the last column names.
      - 3 rules, 15 markers / 7 rules, 24 markers (drc) / see record
      - not read
      - top_views_drc_trials.rst
+   * - ECO routed afresh with the tap nets free of their layer range, on the route stage of fbdeece
+     - 1a06d6e (sign-off at 294896a)
+     - top
+     - final (sign-off)
+     - -57.2
+     - -385 (19 ends)
+     - passes (SS, TT, FF)
+     - 0 (global route)
+     - 1,324 markers (route stage), 1,291 (ECO), 34 shorts; drc 2 rules, 5 markers
+     - 5,375.0
+     - top_views_drc_trials.rst

@@ -1,5 +1,5 @@
-Top's views with the constraints' driver, and drc: trials on the layout of fbdeece
-==================================================================================
+Top's views with the constraints' driver, and drc: trials, and an ECO route with the tap nets free
+==================================================================================================
 
 On the top's layout of commit fbdeece two items stand past the figures listed on the
 layout of commit 282efc5: the drc check fails 5 rules with 14 markers, V6 spacing among
@@ -7,10 +7,11 @@ them, against 4 rules and 21 markers, and the hand-off views differ from the fin
 layout with the constraints' BUFx2 driver on the inputs by up to 44.0 ps on setup and
 36.7 ps on hold (``scan_in[34]`` at SS), against 36.4 and 30.9 ps. We looked for the
 cause of each and tried the changes below, each in a worktree of its own at 8 threads
-from the stage that it changed, on the RTL and tile of commit fbdeece. None gave a
-layout with every item within its listed figure, so none landed, and the top's layout
-of record stays that of commit fbdeece, with the figures of the sign-off at commit
-54f267a.
+from the stage that it changed, on the RTL and tile of commit fbdeece. One landed: the
+ECO's route afresh now leaves the nets into the tiles' tap pins free of the M3 to M6
+range that the route stage keeps them to (commit 1a06d6e). The top's layout of record
+is that of commit 1a06d6e, whose route stage is byte for byte that of fbdeece, and no
+trial met both items' listed figures at once.
 
 Cause: the views
 ----------------
@@ -43,11 +44,15 @@ nearest row (the north strip), and each phase's sample registers stand by its ti
 Cause: drc
 ----------
 
-Every drc marker on the layouts below lies on a marker that the router left, and all
-but a few of those away from the SRAMs lie within half a micron of the tiles' south
-edges, where the tap bus's drops reach the tiles' M3 and M5 pins (each 0.8 um deep, on
-every other track), or at the tiles' north edges. The router reports them as "more
-nets than tracks". The ECO routes the design afresh after its hold repair, and each
+Every drc marker on the layouts below lies on a marker that the router left. On the
+layout of fbdeece all but a few of those away from the SRAMs lie within half a micron
+of the tiles' south edges, where the tap bus's drops reach the tiles' M3 and M5 pins
+(each 0.8 um deep, on every other track), or at the tiles' north edges. The router
+reports them as "more nets than tracks". The tap nets were kept to M3 to M6 for the
+first routes of the top, where M7 over a tile has fewer tracks than the tile has tap
+pins, and the tool keeps that range in the database, so the ECO's route afresh kept it
+too. Among the markers at the pins are M7 jogs by which those nets changed M6 tracks
+right at the pins (two V6 cuts 64 nm apart on one net), and shorts on M6. The ECO routes the design afresh after its hold repair, and each
 such route left 65 to 208 markers away from the SRAMs in the trials below, in new
 places each time; the deck's 143 windows of 713 catch some of them. Which rules fail
 therefore changes from one layout to the next: 4 rules on the layout of 282efc5, 6 on
@@ -139,19 +144,104 @@ What the trials show
   inputs' buffers cannot come near their pins without packing that corner; holding
   their nets to their span cuts only the detours.
 - The ECO's route afresh after its hold repair decides hold at the last step, and the
-  drc markers: with the route stage of fbdeece it gave hold from -22.4 to +11.6 ps at
-  SS, and 5 and 7 failing drc rules. A layout that meets every listed figure at once
-  needs the markers at the tiles' pin edges gone, not moved.
+  drc markers: with the route stage of fbdeece it gave hold from -22.4 to +19.7 ps at
+  SS. With the tap nets free of their range it left none of the router's markers along
+  the tiles' south edges in both trials; with them kept, 36 to 131.
 
-Left open
----------
+The new layout
+--------------
 
-- Both items stay as listed on the layout of commit fbdeece: drc 5 rules, 14 markers
-  (against 4 rules, 21 markers), and the views with the driver up to 44.0 ps on setup
-  and 36.7 ps on hold (against 36.4 and 30.9 ps).
+The flow from synthesis to GDS rebuilt the top on commit 1a06d6e: synthesis, placement,
+tree and route stage are byte for byte those of fbdeece, and the ECO's route afresh,
+with the tap nets free, gives the layout of the trial above byte for byte. The tile is
+unchanged (its GDS byte for byte that of commit 7db6870). In the flow's own timing at
+SS the final layout reads -62.5 ps (TNS -0.59 ns) and hold +19.7 ps at SS and +3.3 ps
+at FF, against -65.1 ps, +11.6 and +0.1 ps on that of fbdeece, with 1,291 router
+markers after the ECO against 1,307.
+
+Before and after
+----------------
+
+Sign-off ran in full with ``--record`` at commit 294896a on the layout of commit
+1a06d6e. The items of the two lists, as listed before (layout of 282efc5), on the
+layout of fbdeece, and on the new layout:
+
+===================================== ======================= ======================= =======================
+item                                  layout of 282efc5       layout of fbdeece       layout of 1a06d6e
+                                      (listed before)
+===================================== ======================= ======================= =======================
+setup at SS, functional               -134.3 ps, 307 ends,    -59.0 ps, 31 ends,      -57.2 ps, 19 ends,
+                                      TNS -8.1 ns             TNS -0.43 ns            TNS -0.39 ns
+setup at TT                           passes                  passes                  passes
+hold at SS                            passes                  passes                  passes
+hold at TT and FF                     -7.1 and -8.9 ps        passes and -0.7 ps      passes
+outputs (setup)                       -68.4 ps                pass                    pass
+capacitance                           passes                  passes                  passes
+slew at SS                            309 pins                268 pins                262 pins
+router markers after the route stage  1,418                   1,324 (1,307 after the  1,324 (1,291 after the
+                                                              ECO)                    ECO)
+shorts in the GDS                     66                      51                      34
+drc                                   4 rules, 21 markers     5 rules, 14 markers     2 rules, 5 markers
+                                      (M4, M5, M6 and V5      (and V6 spacing)        (M4 spacing, and M3
+                                      spacing)                                        corner spacing)
+placed utilization                    64.0%                   61.9%                   61.9%
+views with the driver, worst at SS    36.4 ps setup, 30.9 ps  44.0 ps setup, 36.7 ps  38.7 ps setup, 33.6 ps
+                                      hold (``scan_in[31]``)  hold (``scan_in[34]``)  hold (``scan_in[40]``)
+===================================== ======================= ======================= =======================
+
+Two items stay past their listed figures: the drc check fails M3 corner spacing (one
+marker, in the north strip), which the layout of 282efc5 passed, though it fails 2
+rules with 5 markers against 4 with 21; and the views with the driver differ by 2.3
+ps more on setup and 2.7 ps more on hold than listed, though 5.3 and 3.1 ps less than on
+the layout of fbdeece.
+
+From the whole run::
+
+    OPEN  electrical   7 of 13 items passed, 488 s
+            fail slew/func/SS: 262 pins over; worst block_hold_6635464/A 0.5874 ns (at most 0.32), ...
+    OPEN  slack        35 of 36 items passed, 491 s
+            fail setup/func/SS: -0.057244 ns (at least 0), rx_in[272] to u_passthrough.stage1[272]$_DFF_P_/D;
+                 19 of 18555 endpoints miss, by 0.3851 ns in all
+    OPEN  lvs          6 of 7 items passed, 554 s
+            fail shorts: 34 shorts: VDD to _06733_ to _06738_ to _06743_, ...
+    OPEN  routing      4 of 22 items passed, 933 s
+    OPEN  drc          3 of 5 items passed, 2013 s
+            fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (45.31, 221.26)
+            fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (44.84, 222.92), ...
+    SIGNOFF OPEN xtc_top (not signed off): 24 passed; open: routing, drc, lvs, slack, electrical
+
+Hold passes at every corner in both modes (+2.0 ps at the worst), the clocks check
+passes (port groups within 17.6 ps of their mean), the drop is 1.36% on VDD and 1.42%
+on VSS at 259.5 mW, and the mutant check catches 28 of 30 and 18 of 20 as before. The
+tile's sign-off was not run again: its layout, GDS, LEF and views are byte for byte
+those of its run at commit 615d090 (SIGNOFF PASS, 27 checks). Our own checks on the
+final layouts pass but for the views (the inputs' differences with the constraints'
+driver, above, and the tile's GDS extent, both listed): the equivalence of both levels'
+last netlists is proved, the scan shift passes through all 62 chains, gaps and swap
+pass on the final netlists from two random starts each, reset_start and
+reset_start_late pass from 18 random starts each, skew across the tiles and the top is
+59.9 ps at SS (70.5 ps before), and flat timing reads setup -85.3 ps and hold -27.5 ps
+at SS at the output ports (-100.9 and -42.2 ps before).
+
+Left open and unchecked
+-----------------------
+
+- The drc item: M3 corner spacing fails with one marker, at (45.3, 221.3) um in the
+  north strip, where the router left a corner-spacing and a V3 cut-spacing marker on
+  one net. The other rule is M4 spacing (4 markers, two places in the north strip).
+- The views item: up to 38.7 ps on setup and 33.6 ps on hold, at the scan and sample
+  inputs whose port buffers stand 100 um or more from their pins.
+- The targets themselves stay open: no drc marker, and views within 10 ps at every
+  port (172 and 222 ports beyond it at SS).
+- The top is not signed off: setup at SS, slew, the router's markers at the SRAM pins
+  (R11), the shorts, drc, the die's aspect and the final utilization stand in
+  ``signoff/pending`` with the figures of this layout.
+- The route stage still keeps the tap nets to M3 to M6 and leaves its markers along the
+  tiles' south edges (1,324 in all); freeing them there as well was not tried, since it
+  would lay out the rest of the top anew.
 - Not tried for lack of time: scan chains that begin beside the scan pins, so that
   their port buffers need no long net into the north strip's west end; a grid that lets
-  the south channel grow; and any repair of the router's markers at the tiles' pins
-  that does not route the design again.
+  the south channel grow.
 - The trials' sign-off figures come from checks run alone (slack and electrical, drc)
   on those layouts, never from a whole run; their lvs and routing checks were not run.
+  Only the layout of record had the whole sign-off.

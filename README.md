@@ -17,18 +17,19 @@ register port and nine SRAMs around them.
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
-commit `fbdeece`, laid out again from synthesis with its strips sized for the placed
-design, hold repaired once more on the global routes and an ECO of hold that routes
-the design afresh (run record "Top laid out again: strips sized for the placed design,
-and an ECO routed afresh"). The sign-off command ran in full with `--record` on the
-tile at commit `615d090` (SIGNOFF PASS, 27 checks; the tile's layout is unchanged since
-commit `7db6870`) and on the top at commit `54f267a` (SIGNOFF OPEN: 24 checks passed, and routing, drc,
-lvs, slack and electrical are open, each failing item under its own row in
-`signoff/pending`). The own checks
-ran on the final layouts of `fbdeece`. `runs/signoff.csv` holds the figures of these
+commit `1a06d6e`: the layout of commit `fbdeece` (laid out again from synthesis with its
+strips sized for the placed design, hold repaired once more on the global routes and
+an ECO of hold that routes the design afresh; run record "Top laid out again: strips
+sized for the placed design, and an ECO routed afresh"), whose ECO now routes the nets
+into the tiles' tap pins free of the layer range that the route stage keeps them to
+(run record "Top's views with the constraints' driver, and drc: trials, and an ECO
+route with the tap nets free"). The sign-off command ran in full with `--record` on
+the tile at commit `615d090` (SIGNOFF PASS, 27 checks; the tile's layout is unchanged
+since commit `7db6870`) and on the top at commit `294896a` (SIGNOFF OPEN: 24 checks passed, and routing, drc, lvs, slack and electrical are
+open, each failing item under its own row in `signoff/pending`). The own checks
+ran on the final layouts of `1a06d6e`. `runs/signoff.csv` holds the figures of these
 runs. Tile figures come from the release run and the run at `615d090`, top figures
-from the run at `54f267a`,
-unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
+from the run at `294896a`, unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -42,13 +43,13 @@ unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 | mutants caught | 28 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -59.0 ps, 31 ends (TNS -0.43 ns); passes at TT and FF, outputs pass (open) | sign-off `slack` |
-| hold slack, top | 0 | passes at SS and TT; -0.7 ps at FF (2 ends), in both modes (open) | sign-off `slack` |
-| flat timing, both levels' final netlists, clocks propagated | 0 | setup -100.9 ps (SS), passes at FF; hold -42.2 ps at SS and -9.4 ps at FF in both modes, at the output ports (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 70.5 ps at SS, 41.9 at TT, 34.4 at FF | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 16.6 ps at most (sign-off), 16.7 ps at most at SS (skew check) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,324 markers after the route stage and 1,307 after the ECO, 2,695 in both reports (open) | route check |
-| power, workload run at TT | reported | tile 18.5 mW, top 259.4 mW with its tiles | sign-off `power` |
+| setup slack at SS, top | 0 | -57.2 ps, 19 ends (TNS -0.39 ns); passes at TT and FF, outputs pass (open) | sign-off `slack` |
+| hold slack, top | 0 | passes at SS, TT and FF, in both modes | sign-off `slack` |
+| flat timing, both levels' final netlists, clocks propagated | 0 | setup -85.3 ps (SS), passes at FF; hold -27.5 ps at SS and -2.8 ps at FF in both modes, at the output ports (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 59.9 ps at SS, 35.6 at TT, 34.8 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 17.6 ps at most (sign-off), 18.6 ps at most at SS (skew check) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,324 markers after the route stage and 1,291 after the ECO, 2,672 in both reports (open) | route check |
+| power, workload run at TT | reported | tile 18.5 mW, top 259.5 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.36% VDD, 1.42% VSS | sign-off `ir` |
 | SLVT share | at most 28% | tile 5.5%, top 6.1% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
@@ -90,32 +91,33 @@ the register bridge's power-up states and its first request after each reset, th
 shift constraints of chain 48's ports on `cfg_clk`, the tile pitch on the top's routing
 grid, the skew across the tiles and the top, the top's static drop (sign-off `ir`
 passes), the top's clocks (port groups within 32 ps of their mean, clock slew;
-sign-off `clocks` passes), the top's placed utilization (61.9%) and its capacitance
-limits.
+sign-off `clocks` passes), the top's placed utilization (61.9%), its capacitance
+limits and its hold at every corner.
 
 Open, each failing item in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 59.0 ps (31 ends, rx_in into the pass-through's
-  first stage first) and hold at FF by 0.7 ps on two scan paths of the pending tap set,
-  in both modes (sign-off). Flat timing with propagated clocks reads setup -100.9 ps at
-  SS, and hold -42.2 ps at SS and -9.4 ps at FF at the output ports, whose budgets
+- Top timing: setup at SS misses by 57.2 ps (19 ends, rx_in into the pass-through's
+  first stage first; sign-off). Flat timing with propagated clocks reads setup -85.3 ps
+  at SS, and hold -27.5 ps at SS and -2.8 ps at FF at the output ports, whose budgets
   there count from a mean clock arrival that takes in the tiles' registers.
-- Top routing: 1,324 router markers after the route stage and 1,307 after the ECO;
+- Top routing: 1,324 router markers after the route stage and 1,291 after the ECO;
   about 1,260 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between
   the pin holes, and the macros' own supply stripes beside their pins; R11 of the
-  design review), the rest along the tiles' south edges; 51 shorts in the GDS.
-- Slew at 268 pins (SS) on long nets of the top's own logic, the tiles' result nets and
+  design review), the rest in the north strip and over the tiles near their north
+  edges; 34 shorts in the GDS.
+- Slew at 262 pins (SS) on long nets of the top's own logic, the tiles' result nets and
   the nets into the ECO's buffers at the tiles' inputs.
 - The die's aspect (1.376:1); the top's final utilization (70.3%).
-- The top's drc check, on the 143 windows of the die that the deck drew, fails 5 rules
-  with 14 markers, all on the router's markers along the tiles' south edges but one:
-  one rule more than on the layout of commit `282efc5` (4 rules, 21 markers).
+- The top's drc check, on the 143 windows of the die that the deck drew, fails 2 rules
+  with 5 markers in the north strip, the router's markers there: M4 spacing, which the
+  layout of commit `282efc5` failed too (4 rules, 21 markers), and M3 corner spacing
+  (1 marker), which it passed.
 - The top's views with the constraints' driver on the inputs differ from the final
-  layout by up to 44.0 ps on setup and 36.7 ps on hold (`scan_in[34]` at SS), against
-  36.4 and 30.9 ps on the layout of commit `282efc5`. Trials for this item and for drc
-  on the layout of `fbdeece` found no layout that meets every listed figure at once
-  (run record "Top's views with the constraints' driver, and drc: trials on the layout
-  of fbdeece").
+  layout by up to 38.7 ps on setup and 33.6 ps on hold (`scan_in[40]` at SS), against
+  36.4 and 30.9 ps on the layout of commit `282efc5` and 44.0 and 36.7 ps on that of
+  `fbdeece`. No trial met this item's and drc's listed figures at once (run record
+  "Top's views with the constraints' driver, and drc: trials, and an ECO route with
+  the tap nets free").
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
   `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
   four can show at the ports (test plan, section Mutants); that is not a proof.
