@@ -34,7 +34,7 @@ TOP_RTL := rtl/xtc_pkg.sv \
            rtl/xtc_top.sv
 
 # views of the tile, as the top reads it
-TILE_VIEWS := $(BUILD)/xtc_tile/xtc_tile.lef \
+TILE_VIEWS := $(BUILD)/xtc_tile/xtc_tile.lef $(BUILD)/xtc_tile/xtc_tile_open.lef $(BUILD)/xtc_tile/xtc_tile_pin_metal.txt \
               $(foreach c,ss tt ff,$(BUILD)/xtc_tile/xtc_tile_$(c).lib)
 
 # macros of each level
@@ -45,7 +45,7 @@ xtc_tile_MACRO_LIBS_FF :=
 # The SRAMs' own LEFs obstruct M4 over their pins, and the router finds no
 # access to them (DRT-0073), so the top reads copies with the pins cut out.
 TOP_SRAM_LEFS := $(foreach m,$(SRAM_MACROS),$(BUILD)/xtc_top/$(m).lef)
-xtc_top_MACRO_LEFS := $(TOP_SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile.lef
+xtc_top_MACRO_LEFS := $(TOP_SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile_open.lef
 xtc_top_MACRO_LIBS_SS := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib
 xtc_top_MACRO_LIBS_TT := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_tt.lib
 xtc_top_MACRO_LIBS_FF := $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ff.lib
@@ -82,13 +82,13 @@ PLACE_SCRIPTS := flow/place.tcl flow/scan_stitch.tcl
 # synthesis
 $(eval $(call stamp,xtc_tile,synth,$(TILE_RTL) constraints/xtc_tile.func.sdc tools/synth.tcl flow/platform.mk))
 $(eval $(call stamp,xtc_top,synth,$(TOP_RTL) constraints/xtc_top.func.sdc tools/synth.tcl flow/platform.mk \
-                                  $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib $(BUILD)/xtc_tile/xtc_tile.lef))
+                                  $(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib $(BUILD)/xtc_tile/xtc_tile_open.lef))
 
 $(BUILD)/xtc_tile/synth.v: SYNTH_ENV = SYNTH_TOP=xtc_tile SYNTH_RTL="$(TILE_RTL)" \
     SYNTH_SDC=constraints/xtc_tile.func.sdc SYNTH_MACRO_LIBS="" SYNTH_MACRO_LEFS=""
 $(BUILD)/xtc_top/synth.v: SYNTH_ENV = SYNTH_TOP=xtc_top SYNTH_RTL="$(TOP_RTL)" \
     SYNTH_SDC=constraints/xtc_top.func.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(BUILD)/xtc_tile/xtc_tile_ss.lib" \
-    SYNTH_MACRO_LEFS="$(SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile.lef"
+    SYNTH_MACRO_LEFS="$(SRAM_LEFS) $(BUILD)/xtc_tile/xtc_tile_open.lef"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(call run,$(@D)/synth.log,$(SYNTH_ENV) SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) $(SYNTHESIS))
@@ -143,14 +143,18 @@ $(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
 	@$(call stage_timing,$*,route)
 
 # timing repair on the routed design, with the touched nets routed again,
-# then the rail vias' end caps in a session of their own
+# then the rail vias' end caps in a session of their own. The top's route
+# afresh blocks the tiles' own metal in their pin holes.
 xtc_tile_AFTER_ECO := flow/rail_vias.tcl
 xtc_top_AFTER_ECO := flow/rail_vias.tcl
+xtc_tile_PIN_METAL :=
+xtc_top_PIN_METAL := xtc_tile:$(BUILD)/xtc_tile/xtc_tile_pin_metal.txt
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),eco,$(BUILD)/$(l)/route.odb constraints/$(l).func.sdc \
-    $(FLOW_COMMON) flow/eco.tcl $($(l)_AFTER_ECO) flow/$(l)/settings.tcl)))
+    $(FLOW_COMMON) flow/eco.tcl $($(l)_AFTER_ECO) flow/$(l)/settings.tcl $(lastword $(subst :, ,$($(l)_PIN_METAL))))))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/eco.stamp
-	$(call run,$(@D)/eco.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" $(LAYOUT) flow/eco.tcl)
+	$(call run,$(@D)/eco.log,$(call layout_env,$*) CORNERS="$(REPAIR_CORNERS)" BLOCK_PIN_METAL="$($*_PIN_METAL)" \
+	  $(LAYOUT) flow/eco.tcl)
 	@grep -E '^eco:' $(@D)/eco.log
 	$(foreach script,$($*_AFTER_ECO),$(call run,$(@D)/$(basename $(notdir $(script))).log,$(call layout_env,$*) \
 	  $(LAYOUT) $(script)); grep -E '^rail vias:' $(@D)/$(basename $(notdir $(script))).log;)
@@ -181,14 +185,21 @@ $(BUILD)/%/final.gds: $(BUILD)/%/gds.stamp
 	@tail -2 $(@D)/gds.log
 
 # views of each routed level, each in a session of its own: the abstract, a
-# timing model for each corner and the netlist
+# timing model for each corner and the netlist. The abstract's whole-layer
+# obstructions are opened round the pins. The hand-off abstract keeps the
+# level's own metal inside those holes; the open one, which the top's stages
+# read, leaves it out, and its list goes to the top's ECO.
 $(foreach l,$(LEVELS),$(eval $(call stamp,$(l),views,$(BUILD)/$(l)/final.odb $(BUILD)/$(l)/final.spef \
-    constraints/$(l).func.sdc $(FLOW_COMMON) flow/views.tcl flow/open_pins.py)))
+    $(BUILD)/$(l)/final.gds constraints/$(l).func.sdc $(FLOW_COMMON) flow/views.tcl flow/open_pins.py)))
 
 define views_level
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call run,$$(@D)/views_lef.log,$$(call layout_env,$(1)) VIEW=lef $$(LAYOUT) flow/views.tcl)
-	python3 flow/open_pins.py $$(TECH_LEF) $$(@D)/$(1)_abstract.lef $$@
+	python3 flow/open_pins.py $$(TECH_LEF) $$(@D)/$(1)_abstract.lef $$(@D)/$(1)_open.lef
+	python3 flow/open_pins.py --metal $$(@D)/final.gds $$(PLATFORM_DIR)/KLayout/asap7.lyt --metal-list $$(@D)/$(1)_pin_metal.txt \
+	  $$(TECH_LEF) $$(@D)/$(1)_abstract.lef $$@
+
+$(BUILD)/$(1)/$(1)_open.lef $(BUILD)/$(1)/$(1)_pin_metal.txt: $(BUILD)/$(1)/$(1).lef ;
 
 $(BUILD)/$(1)/$(1).v: $(BUILD)/$(1)/views.stamp
 	$$(call run,$$(@D)/views_netlist.log,$$(call layout_env,$(1)) VIEW=netlist $$(LAYOUT) flow/views.tcl)

@@ -132,6 +132,48 @@ if {[info exists routed_repair_rounds]} {
   exit
 }
 
+# blockages over the blocks' metal that their lists name (BLOCK_PIN_METAL:
+# master:file pairs; a line of a file is a layer and a rectangle in microns)
+proc block_pin_metal {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set made {}
+  if {![info exists ::env(BLOCK_PIN_METAL)]} {
+    return $made
+  }
+  foreach entry $::env(BLOCK_PIN_METAL) {
+    set split [string first : $entry]
+    set master [string range $entry 0 [expr {$split - 1}]]
+    set stream [open [string range $entry [expr {$split + 1}] end]]
+    set rects [lsearch -all -inline -not [split [read $stream] "\n"] {}]
+    close $stream
+    set insts 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $master} {
+        continue
+      }
+      incr insts
+      set transform [$inst getTransform]
+      foreach line $rects {
+        lassign $line name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || ![string is double -strict $y2]} {
+          error "eco: unreadable line of the pin metal of $master: $line"
+        }
+        set rect [odb::Rect]
+        $rect init [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $transform apply $rect
+        lappend made [odb::dbObstruction_create $block $layer [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    if {$insts == 0} {
+      error "eco: no instance of $master, whose pin metal is listed"
+    }
+  }
+  return $made
+}
+
 # cells and nets as routed; a net is routed again once its pins or their
 # places differ
 set block [ord::get_db_block]
@@ -255,6 +297,13 @@ if {$afresh && [llength $touched] > 0} {
   # any layer in this route, where the route stage kept them to a range.
   set free_block_pin_layers [expr {[info exists eco_free_block_pin_layers] && $eco_free_block_pin_layers}]
   source flow/route_layers.tcl
+
+  # The blocks' abstracts open their obstructions round each pin, and their
+  # own metal inside those holes is blocked for this route, so that the wires
+  # keep their spacing to it. The blockages go once the route is done.
+  set pin_metal [block_pin_metal]
+  puts "eco: [llength $pin_metal] rectangles of the blocks' own metal blocked in their pin holes"
+
   global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
   set route_args {}
   if {[info exists route_iterations]} {
@@ -263,6 +312,9 @@ if {$afresh && [llength $touched] > 0} {
   detailed_route -output_drc $build/eco_drc.rpt -bottom_routing_layer $min_routing_layer {*}$route_args \
     -top_routing_layer $max_routing_layer -verbose 1
   finish_routes
+  foreach obstruction $pin_metal {
+    odb::dbObstruction_destroy $obstruction
+  }
   set touched {}
 }
 
