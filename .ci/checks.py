@@ -26,14 +26,17 @@ FUNCTION = [
     ("flat_check_fails", "make check-flat-bad"),
     ("views_check_fails", "make check-views-bad"),
     ("track_budget_check_fails", "make track-budget-bad"),
+    ("spacing_check_fails", "make check-spacing-bad"),
 ]
 
 # layout lane: both levels through detailed routing and the ECO stage to their
 # extracted parasitics (the tile to GDS and its views), then the route checks, the
-# early sign-off, the floorplan, equivalence of the last netlists and scan checks
+# early sign-off, the floorplan, equivalence of the last netlists and scan checks,
+# and last the top's GDS and the metal spacing of both levels' GDS
 LAYOUT = [
     ("flow_tile", "make gds-tile views-tile"),
     ("route_tile", "make check-route-tile"),
+    ("spacing_tile", "make check-spacing-tile"),
     ("route_check_fails", "make check-route-bad"),
     ("early_tile", "make early-tile"),
     ("floorplan_tile", "make check-floorplan-tile"),
@@ -50,6 +53,8 @@ LAYOUT = [
     ("scan_top", "make check-scan-top"),
     ("slvt_tile", "make check-slvt-tile"),
     ("slvt_top", "make check-slvt-top"),
+    ("flow_top_gds", "make gds-top"),
+    ("spacing_top", "make check-spacing-top"),
 ]
 
 results = {}

@@ -208,14 +208,50 @@ check-flat-final: $(OWN)/xtc_top/final.v $(OWN)/xtc_tile/final.v
 	  FLAT_SPEF=$(FLOW_OUT)/xtc_top/final.spef \
 	  FLAT_BLOCK_SPEF="u_tile* $(FLOW_OUT)/xtc_tile/final.spef",$(OWN)/flat_final)
 
+# Spacing of the routing metals over each level's whole GDS, at every edge
+# length. Sign-off's deck reads a sample of a large die's windows, and its M1
+# to M3 rules pass a gap under 18 nm where one edge is 36 nm or shorter.
+SPACING = $(PYTHON_EXE) checks/metal_spacing.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --pending $(PENDING)
+SPACING_LAYERS_xtc_tile := M1,M2,M3,M4,M5
+SPACING_LAYERS_xtc_top := M1,M2,M3,M4,M5,M6,M7
+
+# $(call spacing_level,LEVEL): the check on the level's final GDS
+spacing_level = mkdir -p $(OWN)/spacing; $(SPACING) --gds $(FLOW_OUT)/$(1)/final.gds --key $(1) \
+  --layers $(SPACING_LAYERS_$(1)) | tee $(OWN)/spacing/$(1).log; test $${PIPESTATUS[0]} = 0
+
+.PHONY: check-spacing-tile check-spacing-top check-spacing-bad
+check-spacing-tile:
+	@$(call spacing_level,xtc_tile)
+
+check-spacing-top:
+	@$(call spacing_level,xtc_top)
+
+# The bad case breaks each rule once: the check must fail with each rule's
+# line, hold a rule that the pending list names, fail on a pending row under
+# which nothing fails, and stop on a layer without rules.
+SPACING_BAD := $(OWN)/spacing_bad
+spacing_expect = grep -qE $(1) $(2) || { echo "expected $(1) in $(2)"; exit 1; }
+check-spacing-bad:
+	@mkdir -p $(SPACING_BAD)
+	$(PYTHON_EXE) tests/cases/metal_spacing_bad/make_layout.py $(SPACING_BAD)/metal_spacing_bad.gds
+	$(SPACING) --gds $(SPACING_BAD)/metal_spacing_bad.gds > $(SPACING_BAD)/bad.log; test $$? = 1
+	@for rule in M3.S.1 M3.S.2 M3.S.3 M3.S.4 M3.S.5 M4.S.1 M4.S.2 M5.S.2 M6.S.1 M7.S.1; do \
+	  $(call spacing_expect,"^FAIL $$rule: 1 gaps",$(SPACING_BAD)/bad.log); done
+	@for rule in M1.S.1 M2.S.4 M3.S.6 M5.S.1 M6.S.2 M7.S.2; do ! grep -q "^FAIL $$rule" $(SPACING_BAD)/bad.log; done
+	$(PYTHON_EXE) checks/metal_spacing.py --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --gds $(SPACING_BAD)/metal_spacing_bad.gds \
+	  --pending tests/cases/metal_spacing_bad/pending > $(SPACING_BAD)/pending.log; test $$? = 1
+	@$(call spacing_expect,'^PASS M3.S.1: 1 gaps .* pending$$',$(SPACING_BAD)/pending.log)
+	@$(call spacing_expect,'^FAIL M2.S.1: no gap under 18 nm. but the pending list',$(SPACING_BAD)/pending.log)
+	$(SPACING) --gds $(SPACING_BAD)/metal_spacing_bad.gds --layers M3,M8 > $(SPACING_BAD)/layers.log; test $$? = 2
+
 # every own check of the final layouts and the exit criteria's checks of the
 # hand-off (views, exceptions, the bench on the final netlists, equivalence of
 # the last netlists, resets from random starts), failing if any fails once all
 # have run
 own-checks-final:
-	@status=0; for check in check-route-tile check-route-top check-scan-final check-reset-x check-slvt-final \
-	  check-skew-final check-flat-final check-views check-exceptions bench-final equiv-tile equiv-top \
-	  check-reset-start; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
+	@status=0; for check in check-route-tile check-route-top check-spacing-tile check-spacing-top check-scan-final \
+	  check-reset-x check-slvt-final check-skew-final check-flat-final check-views check-exceptions bench-final \
+	  equiv-tile equiv-top check-reset-start; do $(MAKE) $$check || { echo "own check failed: $$check"; status=1; }; \
 	  done; test $$status = 0
 
 
