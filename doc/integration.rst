@@ -214,6 +214,14 @@ view                         what it holds
 ``LEVEL.shift.sdc``
 ============================ ============================================================
 
+The abstract covers each routing layer of its level with one obstruction, opened one
+pitch round each pin so that a router above can reach the pin. Inside those openings
+the level's own metal that does not touch a pin stays obstructed, as drawn in its GDS,
+so that the router above keeps its spacing to it. The top's flow reads the tile's
+abstract with the openings clear up to its route stage, and its ECO, which routes
+every net again, blocks the tile's metal in the openings from a list of it
+(``xtc_tile_pin_metal.txt``, beside the tile's LEF in ``build/``).
+
 Each Liberty file is written in a timing session of its corner alone, from the
 functional constraints without their driving cells. The platform has one set of
 extraction rules for every corner, so the three SPEF files are the same extraction under

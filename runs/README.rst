@@ -459,3 +459,25 @@ The record of each run is in the file that the last column names.
      - 1,324 markers (route stage), 1,291 (ECO), 34 shorts; drc 2 rules, 5 markers
      - 5,375.0
      - top_views_drc_trials.rst
+   * - whole top laid out again on the abstract with the tiles' metal in their pin holes
+     - change not landed
+     - top
+     - final (flow's timing)
+     - -62.4
+     - -4,253
+     - +5.0 (SS)
+     - 0 (global route)
+     - 1,638 markers (route stage); 9 metal spacing gaps over the whole GDS
+     - not read
+     - top_metal_spacing.rst
+   * - ECO routed afresh with the tiles' metal in their pin holes blocked; nets of its markers routed again (three variants)
+     - e9528dc; the rerouting not landed
+     - top
+     - final (sign-off) / after the reroute
+     - -69.8
+     - -465 (36 ends)
+     - passes (SS, TT, FF)
+     - 0 (global route)
+     - 1,324 markers (route stage), 1,353 (ECO), 23 shorts; drc 3 rules, 5 markers; 10 metal spacing gaps / 1,732 to 1,747 markers at the SRAMs after the reroute
+     - 5,375.0
+     - top_metal_spacing.rst
