@@ -249,9 +249,11 @@ with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
 setup and 34.9 ps on hold (``in_data[186]`` at SS), and on that of commit ``abc8a39``
 by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), and on that of
 commit ``fbdeece`` by up to 44.0 ps on setup and 36.7 ps on hold (``scan_in[34]`` at SS,
-174 and 201 ports beyond the margin), and on that of commit ``1a06d6e`` by up to 38.7 ps
+174 and 201 ports beyond the margin), on that of commit ``1a06d6e`` by up to 38.7 ps
 on setup and 33.6 ps on hold (``scan_in[40]`` at SS, 172 and 222 ports beyond the
-margin), with the LEF and GDS agreeing and the views with ideal inputs within 0.9 ps.
+margin), and on that of commit ``e9528dc`` by up to 44.9 ps on setup and 39.2 ps on hold
+(``in_data[208]`` at SS, 180 and 223 ports beyond the margin), with the LEF and GDS
+agreeing and the views with ideal inputs within 0.9 ps.
 The difference follows the wire from an input's pin to its port buffer: on the layout
 of ``fbdeece`` it stays within 5.7 ps where the buffer stands within 40 um of its pin,
 and passes 10 ps only on nets of 79 um of wire or more. An integrator who drives these
