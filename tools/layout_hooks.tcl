@@ -25,6 +25,18 @@ proc free_routing_layers {nets} {
   set_net_routing -reset $found
 }
 
+# Nets held to a greatest length each (a dict of net name and length in um),
+# which the routers honour as far as they can; such nets are routed first.
+proc hold_net_lengths {lengths {layers ""}} {
+  set args {}
+  if {$layers ne ""} {
+    set args [list -layers $layers]
+  }
+  dict for {name length} $lengths {
+    set_net_routing {*}$args -max_length $length [get_nets [string map {[ \\[ ] \\]} $name]]
+  }
+}
+
 # Hold repair pads only the ends that miss its margin, and none that meet it
 # narrowly.
 proc hold_missed_only_args {} {
