@@ -298,13 +298,91 @@ if {$afresh && [llength $touched] > 0} {
   set free_block_pin_layers [expr {[info exists eco_free_block_pin_layers] && $eco_free_block_pin_layers}]
   source flow/route_layers.tcl
 
+  # A view lumps the net from an input port to its buffer into the pin's
+  # capacitance, so the longer that wire, the later the view reads the input
+  # behind a driver than the layout does. Where the level asks for it, long
+  # input nets are held near their span (shortest span, factor and allowance
+  # in um, and optionally a layer range).
+  if {[info exists eco_input_span]} {
+    lassign $eco_input_span shortest factor allowance layers
+    set dbu [$block getDbUnitsPerMicron]
+    set lengths [dict create]
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set x1 [$box xMin]
+      set y1 [$box yMin]
+      set x2 [$box xMax]
+      set y2 [$box yMax]
+      foreach iterm [$net getITerms] {
+        set pin [$iterm getBBox]
+        set x1 [expr {min($x1, [$pin xMin])}]
+        set y1 [expr {min($y1, [$pin yMin])}]
+        set x2 [expr {max($x2, [$pin xMax])}]
+        set y2 [expr {max($y2, [$pin yMax])}]
+      }
+      set span [expr {double($x2 - $x1 + $y2 - $y1) / $dbu}]
+      if {$span >= $shortest} {
+        dict set lengths [$net getName] [expr {$factor * $span + $allowance}]
+      }
+    }
+    hold_net_lengths $lengths $layers
+    puts "eco: [dict size $lengths] input nets of $shortest um or more held to $factor times their span"
+  }
+
+  # Global routing capacity is taken away where the detailed route ran short
+  # of tracks, where the level asks for it: a band along the north pin edge
+  # of each hardened block on the layers over it (depth in um, share,
+  # layers), and the mouth of the passage under the west SRAM column (half
+  # its width in um, share, layers).
+  set dbu [$block getDbUnitsPerMicron]
+  set bands {}
+  if {[info exists eco_block_north_band]} {
+    lassign $eco_block_north_band depth share layers
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $hardened_blocks [[$inst getMaster] getName]] >= 0} {
+        set box [$inst getBBox]
+        lappend bands $layers $share [list [expr {double([$box xMin]) / $dbu}] \
+          [expr {double([$box yMax]) / $dbu - $depth}] [expr {double([$box xMax]) / $dbu}] \
+          [expr {double([$box yMax]) / $dbu}]]
+      }
+    }
+  }
+  if {[info exists eco_passage_mouth]} {
+    lassign $eco_passage_mouth half share layers
+    set lowest ""
+    foreach inst [$block getInsts] {
+      foreach pattern $sram_west_column {
+        if {[string match $pattern [$inst getName]]
+            && ($lowest eq "" || [[$inst getBBox] yMin] < [[$lowest getBBox] yMin])} {
+          set lowest $inst
+        }
+      }
+    }
+    set box [$lowest getBBox]
+    lappend bands $layers $share [list [expr {double([$box xMin]) / $dbu - $half}] \
+      [expr {double([[$block getCoreArea] yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu + $half}] \
+      [expr {double([$box yMin]) / $dbu}]]
+  }
+  foreach {layers share box} $bands {
+    foreach layer $layers {
+      set_global_routing_region_adjustment $box -layer $layer -adjustment $share
+    }
+  }
+  puts "eco: [expr {[llength $bands] / 3}] bands with less global routing capacity"
+  global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+
   # The blocks' abstracts open their obstructions round each pin, and their
-  # own metal inside those holes is blocked for this route, so that the wires
-  # keep their spacing to it. The blockages go once the route is done.
+  # own metal inside those holes is blocked for the detailed route, so that
+  # the wires keep their spacing to it. The global route sees the holes
+  # clear, as the route stage did: blocked there too, it sent more nets over
+  # the tiles along their north pins, and the detailed route left 68 markers
+  # there against 14. The blockages go once the route is done.
   set pin_metal [block_pin_metal]
   puts "eco: [llength $pin_metal] rectangles of the blocks' own metal blocked in their pin holes"
-
-  global_route -allow_congestion -congestion_report_file $build/eco_congestion.rpt
   set route_args {}
   if {[info exists route_iterations]} {
     set route_args [list -droute_end_iter $route_iterations]

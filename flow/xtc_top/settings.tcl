@@ -271,6 +271,27 @@ set eco_route_afresh 1
 # the drc deck's windows caught; free, none in two.
 set eco_free_block_pin_layers 1
 
+# In the ECO's route afresh, input nets with 100 um or more between the port
+# and its buffer are held to 1.2 times that span and 5 um, on M4 to M7. The
+# views lump such a net into the pin's capacitance, so behind the
+# constraints' BUFx2 they read the input later than the layout does, the more
+# so the longer and more resistive its wire: scan_in[40] ran 202 um over a
+# span of 127 um, 80 um of it on M2 and M3, and the views differed by 37.9 ps.
+set eco_input_span {100 1.2 5 M4-M7}
+
+# The global route of the ECO has half the M6 and M7 capacity in a band of
+# 4.32 um (the north channel's depth) inside each tile's north edge, where
+# the nets that drop to the tiles' north pins cross the nets running along
+# the tile row. Without it the detailed route left 14 to 52 markers there in
+# five trials, cut spacing on V6 and end-of-line spacing on M6 and M7 among
+# them. The mouth of the passage under the west SRAM column (2.16 um either
+# side of the column's west edge) has half its M2 and M3 capacity: the strap
+# there has a rail via stack at every VDD rail, which takes M2, M3 and M4
+# tracks from the nets entering the passage, and the route left shorts and
+# corner spacing there.
+set eco_block_north_band {4.32 0.5 {M6 M7}}
+set eco_passage_mouth {2.16 0.5 {M2 M3}}
+
 # The floorplan carries the ends of M5 straps on to a rail within reach, and
 # with the strips of 22 rows it did so for four straps of the SRAMs' own
 # grid: above the tap bank one crossed the strip grid's VSS strap 36 nm
