@@ -64,23 +64,10 @@ The specification allows 3% static drop on each rail, shared between the levels:
 tile takes 1.5% inside its own pins and the top's grid, from the M9 straps to the
 tiles' pins, the other 1.5%. Both analyses take every M9 strap as an ideal source, so
 the chip's grid must feed each strap with bumps or pads over it and leave no drop of
-its own along them. The layout of
-commit ``38bd300`` did not keep its share: it dropped 10.78% on VDD and 12.20% on VSS
-at TT with 261.3 mW, fed at its M9 straps. With the denser grid of the layout of
-commit ``de0be0f`` it drops 1.12% on VDD and 0.81% on VSS, and on that of commit
-``1cb319c`` 1.24% and 1.21%. On that of commit ``b461ec6``, whose stacked vias from M5
-to M8 keep to eight rows of cuts for the deck's limit on their pads, it dropped 2.55%
-and 2.35%, most at the tiles' middles. The layout of commits ``f527e1d`` and
-``31271aa`` adds a second array where the tiles and the tap bank draw their current
-and drops 1.45% on VDD and 1.42% on VSS at 256.1 mW, so the block keeps its share,
-with little margin. The tile drops 1.26% in its own sign-off, so a rail drops 2.71% in
-all. The layout of commit ``282efc5``, with the west SRAM column raised, drops 1.36% on
-VDD and 1.42% on VSS at 256.6 mW (at most 2.68% a rail with the tile's), and that of
-commit ``abc8a39``, laid out again on the same floorplan, the same at 258.8 mW, as
-does that of commit ``fbdeece``, with its taller strips, at 259.4 mW, and that of
-commit ``1a06d6e`` at 259.5 mW. The
-analysis counted 7.3 mW for each capture SRAM and 5.5 mW for the tap bank, above the
-specification's 3 mW and 1 mW.
+its own along them. On the layout of record (commit ``1da4b16``) the top's grid drops
+1.36% on VDD and 1.42% on VSS at TT with 259.1 mW, and the tile drops 1.26% in its own
+sign-off, so a rail drops at most 2.68% in all. The analysis counted 7.3 mW for each
+capture SRAM and 5.5 mW for the tap bank, above the specification's 3 mW and 1 mW.
 
 Clocks and timing
 -----------------
@@ -90,44 +77,32 @@ gearbox's and the monitor receiver's clocks, because their interfaces are timed 
 synchronous. ``cfg_clk`` (4 ns) is asynchronous to ``clk``. In scan shift both run at
 5 ns.
 
-The block's own clock tree gives these insertion delays from an edge at the clock pin.
-The range is the earliest and latest register as the Liberty view gives them (a rising
-edge with no slew). The mean is the mean arrival at the port registers, which the port
-budgets count from, measured on the final layout with a ``BUFx2`` driving the clock pin,
-which adds about 25 ps.
+The block's own clock tree gives these insertion delays from an edge at the clock pin,
+on the layout of commit ``1da4b16``. The range is the earliest and latest register as
+the Liberty view gives them (a rising edge with no slew). The mean is that of the port
+register groups, which the port budgets count from, as the skew check measures them on
+the final layout (late arrivals, derated).
 
 ======== ====== ================ =============
 clock    corner range (ps)       mean (ps)
 ======== ====== ================ =============
-clk      SS     394 to 526       450
-clk      TT     307 to 421       348
-clk      FF     251 to 360       289
-cfg_clk  SS     56 to 64         90
-cfg_clk  TT     43 to 50         66
-cfg_clk  FF     36 to 42         52
+clk      SS     398 to 481       467 to 477
+clk      TT     303 to 357       353 to 367
+clk      FF     249 to 293       288 to 304
+cfg_clk  SS     115 to 124       141
+cfg_clk  TT     89 to 95         108
+cfg_clk  FF     74 to 79         89
 ======== ====== ================ =============
 
 The chip's tree must therefore reach the ``clk`` pin earlier than the flops of the DAC
 gearbox, the DAC, the monitor receiver and the receive DSP by the block's mean insertion
-delay, at every corner. Note that this delay moves by 161 ps from SS to FF, so a chip
-tree balanced at one corner only will not hold the others. The budgets below carry 19 ps
-of setup and 8 ps of hold uncertainty for the clock at both ends. Any skew the chip
-leaves between its flops and the block's mean beyond that comes straight off the
+delay, at every corner. Note that this delay moves by about 170 ps from SS to FF, so a
+chip tree balanced at one corner only will not hold the others. The budgets below carry
+19 ps of setup and 8 ps of hold uncertainty for the clock at both ends. Any skew the
+chip leaves between its flops and the block's mean beyond that comes straight off the
 slack of the interface. Inside the block, the port registers should sit within 32 ps of
-their mean. The layout of commit ``38bd300`` missed that (69.2 ps on the sample inputs at
-SS). On the layout of commit ``de0be0f`` every port group keeps within 28.6 ps but for
-two live tap registers (114.2 ps at SS). On that of commit ``1cb319c`` the group means
-at SS lie between 483.0 ps (``out_data``) and 513.2 ps (``fb_data``), 113.6 ps for
-``cfg_clk``, and three groups stand off their means by up to 57.1 ps (the sign-off's
-clocks check, ``fb_data_q[152]`` at SS), so the window at those ports is narrower than
-the budgets suggest. On that of commit ``b461ec6`` only the feedback group stands off
-its mean by more than 32 ps (39.3 ps at SS in the clocks check). On that of commit
-``282efc5`` every group keeps within 32 ps (the feedback group 18.1 ps at SS in the
-skew check), and so it does on that of commit ``abc8a39`` (18.3 ps at most in the
-clocks check), on that of commit ``fbdeece`` (16.6 ps at most in the clocks check,
-the feedback group 16.7 ps at SS in the skew check) and on that of commit ``1a06d6e``
-(17.6 ps at most in the clocks check, the feedback group 18.6 ps at SS in the skew
-check).
+their mean, and on the layout of record every group does (the feedback group 19.4 ps
+off at SS in the skew check, 19.6 ps in the sign-off's clocks check).
 
 The external delays that the block is built for, against the mean arrival at its port
 registers, are these in functional mode. Minimum delays are 0 unless the table says
@@ -241,50 +216,36 @@ layer and shapes, and on the supply straps. Each Liberty file is read by the tim
 the slack at every port with a zero delay on its clock must agree within 10 ps with the
 final layout of the same corner, timed with its SPEF in a session of that corner alone.
 Each corner is compared with ideal inputs, as the views are written, and with the
-``BUFx2`` driver that the constraints assume. The results on the layouts of commits
-``38bd300`` and ``abf077b`` are below. On the top's layout of commit ``de0be0f`` the
-outcome was the same: the LEF and GDS agree, the views with ideal inputs agree, and
-with the driver the inputs differ by up to 37.3 ps on setup and 34.9 ps on hold
-(``in_data[316]`` at SS). On that of commit ``1cb319c`` they differ by up to 44.9 ps on
-setup and 34.9 ps on hold (``in_data[186]`` at SS), and on that of commit ``abc8a39``
-by up to 33.4 ps on setup and 32.0 ps on hold (``in_data[307]`` at SS), and on that of
-commit ``fbdeece`` by up to 44.0 ps on setup and 36.7 ps on hold (``scan_in[34]`` at SS,
-174 and 201 ports beyond the margin), on that of commit ``1a06d6e`` by up to 38.7 ps
-on setup and 33.6 ps on hold (``scan_in[40]`` at SS, 172 and 222 ports beyond the
-margin), and on that of commit ``e9528dc`` by up to 44.9 ps on setup and 39.2 ps on hold
-(``in_data[208]`` at SS, 180 and 223 ports beyond the margin), with the LEF and GDS
-agreeing and the views with ideal inputs within 0.9 ps.
-The difference follows the wire from an input's pin to its port buffer: on the layout
-of ``fbdeece`` it stays within 5.7 ps where the buffer stands within 40 um of its pin,
-and passes 10 ps only on nets of 79 um of wire or more. An integrator who drives these
-inputs through a resistive net of its own should time them with the block's netlist
-and SPEF rather than its Liberty view.
+``BUFx2`` driver that the constraints assume. On the layout of record (the top's of
+commit ``1da4b16``, the tile's of commit ``7db6870``) the results are these.
 
-================================== ================= ==================================
-comparison                         top               tile
-================================== ================= ==================================
-LEF against GDS                    pass              fails on the extent (below)
-Liberty, ideal inputs              pass, within      pass, within 3.0 ps
-                                   1.1 ps
-Liberty with a ``BUFx2`` driver,   fails, up to      fails, up to 13.9 ps setup and
-inputs at SS                       41.5 ps setup and 12.3 ps hold
-                                   32.4 ps hold
-Liberty with a ``BUFx2`` driver,   fails, up to 28.8 fails at TT on setup (11.7 ps),
-inputs at TT and FF                and 23.0 ps       passes at FF
-                                   setup, 26.6 and
-                                   18.8 ps hold
-clock to output, every case        within 1.1 ps     within 0.8 ps
-================================== ================= ==================================
+================================== ====================== ==================================
+comparison                         top                    tile
+================================== ====================== ==================================
+LEF against GDS                    pass                   fails on the extent (below)
+Liberty, ideal inputs              pass, within 0.9 ps    pass, within 3.0 ps
+Liberty with a ``BUFx2`` driver,   fails, up to 31.5 ps   fails, up to 13.9 ps setup and
+inputs at SS                       setup and 29.3 ps hold 12.3 ps hold (``tap_data[240]``)
+                                   (``scan_in[30]``; 144
+                                   and 190 inputs beyond
+                                   10 ps)
+Liberty with a ``BUFx2`` driver,   fails, up to 26.4 and  fails at TT on setup (11.7 ps),
+inputs at TT and FF                24.3 ps at TT, 21.3    passes at FF
+                                   and 17.4 ps at FF
+                                   (``in_data[199]``)
+clock to output, every case        within 0.9 ps          within 0.8 ps
+================================== ====================== ==================================
 
 With ideal inputs the views match the layouts to about a picosecond. A driver is where
-they part. The view lumps each input's whole net into the pin capacitance (32 fF on
-``fb_valid``, for example), where the layout's long input nets to the sample registers
-shield much of it behind their resistance. A driver therefore looks slower through the
-view than it is. The inputs whose nets cross the block (``in_data``, ``fb_data``,
-``rx_in``, the scan inputs and some register inputs) read up to 41.5 ps too little setup
-slack at SS and up to 32.4 ps too much hold slack. The setup error is pessimistic and
-safe. The hold error is not, so the chip must time hold at these inputs flat, from the
-netlist and the SPEF, or keep a margin of 35 ps over the view at them.
+they part. The view lumps the net from each input pin to its port buffer into the pin
+capacitance, where the layout drives it as a resistive wire, so a driver looks slower
+through the view than it is. The sample and scan inputs' buffers stand beside the
+registers they feed, up to 145 um from their pins, and the flow holds those nets near
+their span on M4 to M7. The inputs with the longest nets (``in_data``, ``fb_data``,
+``scan_in`` and some register inputs) read up to 31.5 ps too little setup slack at SS
+and up to 29.3 ps too much hold slack. The setup error is pessimistic and safe. The
+hold error is not, so the chip must time hold at these inputs flat, from the netlist and
+the SPEF, or keep a margin of 30 ps over the view at them.
 
 The tile's GDS reaches 23 nm beyond its outline at the north and south edges (the M1
 rails, the edge rows' fill and the VSS straps on M5), and its abstract has the same

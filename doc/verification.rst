@@ -183,9 +183,9 @@ corner's Liberty and no delays. The netlists are ``build/xtc_top/xtc_top.v`` and
 others.
 
 Each run starts from random register values, with seeds 1 and 2. On the top's layout
-of commit ``1a06d6e``, as on that of ``fbdeece``, whose ECO adds a buffer at 252 of the
-tiles' inputs, both runs pass from both seeds, and the scan shift through all 62 chains
-passes on its final netlists. A four-state run
+of commit ``1da4b16``, whose ECO adds a buffer at 252 of the tiles' inputs, both runs
+pass from both seeds, and the scan shift through all 62 chains passes on its final
+netlists. A four-state run
 from X cannot be used here, because the ``clk`` side of the register bridge is never
 reset. Its levels stay unknown in the netlist, and ``reg_ack`` reads X from the second
 cycle after the configuration reset ends.

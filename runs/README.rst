@@ -481,3 +481,25 @@ The record of each run is in the file that the last column names.
      - 1,324 markers (route stage), 1,353 (ECO), 23 shorts; drc 3 rules, 5 markers; 10 metal spacing gaps / 1,732 to 1,747 markers at the SRAMs after the reroute
      - 5,375.0
      - top_metal_spacing.rst
+   * - ECO trials: the tiles' pin metal blocked after the global route, long input nets held near their span, bands of less global capacity (nine variants)
+     - changes not landed
+     - top
+     - final (flow's timing)
+     - -37.8 to -63.4
+     - see record
+     - +0.5 to +19.8 (SS)
+     - 0 (global route)
+     - 1,270 to 1,501 markers (ECO), 18 to 255 away from the SRAMs' pins
+     - not read
+     - top_eco_pin_access.rst
+   * - ECO with the tiles' pin metal blocked for the detailed route only, input nets of 100 um or more held on M4 to M7, less capacity over the tiles' north pins and at the passage mouth
+     - 1da4b16
+     - top
+     - final (sign-off)
+     - -38.3
+     - -239 (23 ends)
+     - passes (SS, TT, FF)
+     - 0 (global route)
+     - 1,324 markers (route stage), 1,279 (ECO), 10 shorts; drc 1 rule, 2 markers; 2 metal spacing gaps
+     - 5,375.0
+     - top_eco_pin_access.rst

@@ -24,11 +24,11 @@ xtc_top,core_area_um2,68215
 xtc_top,die_area_um2,68790.8
 xtc_top,excepted_endpoints,848
 xtc_top,exceptions,16
-xtc_top,hold_slack_ns,0.001256
+xtc_top,hold_slack_ns,0.000328
 xtc_top,max_delays_ns,5.64
 xtc_top,period_ns,0.64
-xtc_top,power_mw,259.496
-xtc_top,setup_slack_ns,-0.069845
+xtc_top,power_mw,259.116
+xtc_top,setup_slack_ns,-0.038301
 xtc_top,synth_cells,20596
 xtc_top,timed_endpoints,39341
-xtc_top,wire_length_um,893426
+xtc_top,wire_length_um,896858

@@ -17,21 +17,25 @@ register port and nine SRAMs around them.
 `ff7cc99`) was built with `make signoff RELEASE=--release` from a clean checkout: the
 sign-off command's release run gives SIGNOFF PASS at `xtc_tile` and SIGNOFF FAIL
 at `xtc_top` (run record "Release 1.0"). The top's layout of record is now that of
-commit `e9528dc`: the route stage of commit `fbdeece` (laid out again from synthesis
+commit `1da4b16`: the route stage of commit `fbdeece` (laid out again from synthesis
 with its strips sized for the placed design and hold repaired once more on the global
 routes; run record "Top laid out again: strips sized for the placed design, and an ECO
-routed afresh"), and an ECO of hold that routes the design afresh with the nets into
-the tiles' tap pins free of the route stage's layer range (run record "Top's views with
-the constraints' driver, and drc: trials, and an ECO route with the tap nets free") and
-with the tiles' own metal in their pin holes blocked (run record "Metal spacing over
-the whole top, and the tiles' metal in their pin holes"). The sign-off command ran in
-full with `--record` on the tile at commit `eae9b09` (SIGNOFF PASS, 27 checks; the
-tile's layout is unchanged since commit `7db6870`) and on the top at commit
-`72ddfb1` (SIGNOFF OPEN: 24 checks passed, and routing, drc, lvs, slack and
-electrical are open, each failing item under its own row in `signoff/pending`). The own
-checks ran on the final layouts of `e9528dc`. `runs/signoff.csv` holds the figures of
-these runs. Tile figures come from the release run and the run at `eae9b09`, top
-figures from the run at `72ddfb1`, unless a row says otherwise. RTL freeze is
+routed afresh"), and an ECO of hold that routes the design afresh. In that route the
+nets into the tiles' tap pins are free of the route stage's layer range (run record
+"Top's views with the constraints' driver, and drc: trials, and an ECO route with the
+tap nets free"), the tiles' own metal in their pin holes is blocked for the detailed
+route (run record "Metal spacing over the whole top, and the tiles' metal in their pin
+holes"), the input nets of 100 um or more are held near their span on M4 to M7, and
+the global route has less capacity over the tiles' north pins and at the mouth of the
+passage under the west SRAM column (run record "Top ECO: the tiles' north pins, the
+passage mouth and the long input nets"). The sign-off command ran in full with
+`--record` on the tile at commit `1da4b16` (SIGNOFF PASS, 27 checks; the tile's layout
+is unchanged since commit `7db6870`) and on the top at commit `e38e72d` (SIGNOFF OPEN: 24 checks passed, and routing,
+drc, lvs, slack and electrical are open, each failing item under its own row in
+`signoff/pending`).
+The own checks ran on the final layouts of `1da4b16`. `runs/signoff.csv` holds the
+figures of these runs. Tile figures come from the release run and the run at
+`1da4b16`, top figures from the run at `e38e72d`, unless a row says otherwise. RTL freeze is
 declared at commit `bf315ec` (below).
 
 The sign-off drc check reads a sample of each level's windows of 10 um, and its deck's
@@ -52,14 +56,14 @@ whole GDS and stands in for metal spacing; both levels carry a `tool:` row for i
 | mutants caught | 28 of 30, 18 of 20 control (top) | passes at both levels | sign-off `mutants` |
 | setup slack at SS, tile | 0 | +7.7 ps (sign-off) | tile release run |
 | hold slack, tile | 0 | +8.2 ps (sign-off) | tile release run |
-| setup slack at SS, top | 0 | -69.8 ps, 36 ends (TNS -0.46 ns); passes at TT and FF, outputs pass (open) | sign-off `slack` |
+| setup slack at SS, top | 0 | -38.3 ps, 23 ends (TNS -0.24 ns); passes at TT and FF, outputs pass (open) | sign-off `slack` |
 | hold slack, top | 0 | passes at SS, TT and FF, in both modes | sign-off `slack` |
-| flat timing, both levels' final netlists, clocks propagated | 0 | setup -91.9 ps (SS), passes at FF; hold -37.5 ps at SS and -6.0 ps at FF in both modes, at the output ports (open) | flat timing check |
-| skew across the tiles and the top | at most 120 ps | 74.4 ps at SS, 41.5 at TT, 32.4 at FF | skew check |
-| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 17.9 ps at most (sign-off), 19.4 ps at most at SS (skew check) | sign-off `clocks`, skew check |
-| router violations | 0 | tile 0; top 1,324 markers after the route stage and 1,353 after the ECO, 2,737 in both reports (open) | route check |
-| metal spacing, whole GDS | no gap under the rules | tile none; top 10 gaps at the router's markers: M2 2 (26 nm), M6 6 (five of 10 nm, one of 26 nm) and M7 2 (10 nm) (open) | metal spacing check |
-| power, workload run at TT | reported | tile 18.5 mW, top 259.5 mW with its tiles | sign-off `power` |
+| flat timing, both levels' final netlists, clocks propagated | 0 | setup -75.4 ps (SS), passes at FF; hold -29.9 ps at SS in both modes, at the output ports, passes at FF (open) | flat timing check |
+| skew across the tiles and the top | at most 120 ps | 64.1 ps at SS, 38.2 at TT, 34.3 at FF | skew check |
+| port registers to their mean | within 32 ps | tile: 6.2 ps; top: all groups within, 19.6 ps at most (sign-off), 19.4 ps at most at SS (skew check) | sign-off `clocks`, skew check |
+| router violations | 0 | tile 0; top 1,324 markers after the route stage and 1,279 after the ECO, 2,653 in both reports (open) | route check |
+| metal spacing, whole GDS | no gap under the rules | tile none; top 2 gaps at the router's markers: M2 1 (26 nm) and M4 1 (32 nm) (open) | metal spacing check |
+| power, workload run at TT | reported | tile 18.5 mW, top 259.1 mW with its tiles | sign-off `power` |
 | static IR drop, each level's share | at most 1.5% | tile 1.26%; top 1.36% VDD, 1.42% VSS | sign-off `ir` |
 | SLVT share | at most 28% | tile 5.5%, top 6.1% (final) | SLVT check |
 | utilization, tile | 68% | 68.4% placed, 70.8% final | floorplan and route checks |
@@ -103,40 +107,38 @@ grid, the skew across the tiles and the top, the top's static drop (sign-off `ir
 passes), the top's clocks (port groups within 32 ps of their mean, clock slew;
 sign-off `clocks` passes), the top's placed utilization (61.9%), its capacitance
 limits and its hold at every corner, hand-off abstracts that keep each level's own
-metal inside their pin holes, and the top's M5 spacing to the tiles' metal beside their
-pins (the ECO's route keeps it).
+metal inside their pin holes, and the top's spacing to the tiles' metal beside their
+pins (the ECO's detailed route keeps it).
 
 Open, each failing item in `signoff/pending` with its figure and cause:
 
-- Top timing: setup at SS misses by 69.8 ps (36 ends, a result of tile 0 into its
-  output register first; sign-off). Flat timing with propagated clocks reads setup
-  -91.9 ps at SS, and hold -37.5 ps at SS and -6.0 ps at FF at the output ports, whose
-  budgets there count from a mean clock arrival that takes in the tiles' registers.
-- Top routing: 1,324 router markers after the route stage and 1,353 after the ECO;
-  about 1,260 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between
+- Top timing: setup at SS misses by 38.3 ps (23 ends, `in_data[339]` into its sample
+  register first; sign-off). Flat timing with propagated clocks reads setup -75.4 ps
+  at SS, and hold -29.9 ps at SS at the output ports, whose budgets there count from a
+  mean clock arrival that takes in the tiles' registers.
+- Top routing: 1,324 router markers after the route stage and 1,279 after the ECO;
+  about 1,265 lie at the SRAMs' M4 pins (spacing to the abstract's obstruction between
   the pin holes, and the macros' own supply stripes beside their pins; R11 of the
-  design review), the rest over the tiles near their north edges, in the south strip
-  below the west SRAM column and in the north strip; 23 shorts in the GDS.
-- Metal spacing over the whole GDS (own check): the top has 10 gaps at the router's
-  markers, seven M6 and M7 gaps of 10 nm where two nets' V6 cuts stand 32 nm apart over
-  tiles 0, 1, 2 and 4 near their north edges, and below the west SRAM column two M2 tip
-  gaps and one M6 gap of 26 nm.
+  design review), and 18 elsewhere, in the north strip, over tile 1 near its south
+  edge, in the lane and in the south strip; 10 shorts in the GDS. The routing check
+  fails 10 rules and its shorts item.
+- Metal spacing over the whole GDS (own check): the top has 2 gaps at the router's
+  markers, an M2 tip gap of 26 nm in the north strip and an M4 gap of 32 nm beside the
+  east SRAM column's pins.
 - Sign-off's drc check reads a sample of the die, and its deck lets some gaps at short
   edges pass (`tool:` rows for both levels); the own spacing check stands in for
   metal spacing alone.
-- Slew at 269 pins (SS) on long nets of the top's own logic, the tiles' result nets and
+- Slew at 262 pins (SS) on long nets of the top's own logic, the tiles' result nets and
   the nets into the ECO's buffers at the tiles' inputs.
 - The die's aspect (1.376:1); the top's final utilization (70.3%).
-- The top's drc check, on the 143 windows of the die that the deck drew, fails 3 rules
-  with 5 markers, the router's markers: M3 corner spacing and M6 spacing below the west
-  SRAM column, and V6 spacing over tile 1. The layout of commit `282efc5` failed 4 rules
-  with 21 markers, M6 spacing among them and neither of the other two.
+- The top's drc check, on the 143 windows of the die that the deck drew, fails M4
+  spacing (M4.S.2) with 2 markers beside the east SRAM column's pins, the router's
+  marker there.
 - The top's views with the constraints' driver on the inputs differ from the final
-  layout by up to 44.9 ps on setup and 39.2 ps on hold (`in_data[208]` at SS), against
-  38.7 and 33.6 ps on the layout of commit `1a06d6e` and 36.4 and 30.9 ps on that of
-  `282efc5`. No trial met this item's and drc's listed figures at once (run record
-  "Top's views with the constraints' driver, and drc: trials, and an ECO route with
-  the tap nets free").
+  layout by up to 31.5 ps on setup and 29.3 ps on hold (`scan_in[30]` at SS, 144 and
+  190 inputs beyond the 10 ps margin), since a view lumps the long net from an input
+  pin to its buffer into the pin's capacitance (integration notes, section Checks of
+  the views).
 - Two mutant survivors among 30 and two among the 20 in control logic (sign-off
   `mutants` passes its bars). By analysis and runs of matching RTL copies, none of the
   four can show at the ports (test plan, section Mutants); that is not a proof.
