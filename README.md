@@ -30,13 +30,12 @@ the global route has less capacity over the tiles' north pins and at the mouth o
 passage under the west SRAM column (run record "Top ECO: the tiles' north pins, the
 passage mouth and the long input nets"). The sign-off command ran in full with
 `--record` on the tile at commit `1da4b16` (SIGNOFF PASS, 27 checks; the tile's layout
-is unchanged since commit `7db6870`) and on the top at commit `e38e72d` (SIGNOFF OPEN: 24 checks passed, and routing,
-drc, lvs, slack and electrical are open, each failing item under its own row in
-`signoff/pending`).
-The own checks ran on the final layouts of `1da4b16`. `runs/signoff.csv` holds the
-figures of these runs. Tile figures come from the release run and the run at
-`1da4b16`, top figures from the run at `e38e72d`, unless a row says otherwise. RTL freeze is
-declared at commit `bf315ec` (below).
+is unchanged since commit `7db6870`) and on the top at commit `e38e72d` (SIGNOFF OPEN:
+24 checks passed, and routing, drc, lvs, slack and electrical are open, each failing
+item under its own row in `signoff/pending`). The own checks ran on the final layouts
+of `1da4b16`. `runs/signoff.csv` holds the figures of these runs. Tile figures come
+from the release run and the run at `1da4b16`, top figures from the run at `e38e72d`,
+unless a row says otherwise. RTL freeze is declared at commit `bf315ec` (below).
 
 The sign-off drc check reads a sample of each level's windows of 10 um, and its deck's
 M1 to M3 spacing rules let some gaps at short edges pass. The project's metal spacing
