@@ -38,7 +38,8 @@ view reads the input later. The difference grows with the wire's length and
 resistance. On the layout of e9528dc ``in_data[208]`` ran 224 um from its pin to its
 buffer over a span of 144 um, 31 um of it on M2 (46 ohm/um against 12 on M6): 54 fF,
 which the ``BUFx2`` drives with a 362 ps slew and a further 138 ps of wire delay to
-the buffer. ``scan_in[40]`` ran 202 um over a span of 127 um, 80 um of it on M2 and M3.
+the buffer. In the first trial below (E1) ``scan_in[40]`` ran 202 um over a span of
+127 um, 58 um of it on M2 and M3.
 The buffers themselves stand beside the registers they feed, up to 145 um from the
 pins, and the north strip's west end, the nearest rows to the west pins, is 88 to 97%
 full.
@@ -65,8 +66,8 @@ Trials
 
 Each trial is the ECO alone, from the route stage of commit fbdeece, in a worktree of
 its own at 8 threads. "Away" counts the ECO's router markers that are not at the SRAMs'
-pins (104 on the layout of e9528dc, 11 of them over the tiles elsewhere and 68 at or
-near their north edges), "classes" the rule and layer pairs among all its markers (23).
+pins (104 on the layout of e9528dc, 68 of them over the tiles, most near their north
+edges), "classes" the rule and layer pairs among all its markers (23).
 Setup and hold are the flow's own at SS. Views is the project's view check with the
 driver, worst at SS.
 
@@ -88,8 +89,8 @@ E9: E8 and the passage mouth                 1,274     25     14      -60.1, +17
 E10: E9, the held nets on M4 to M7; kept     1,279     18     10      -48.8, +19.0   31.5 / 29.3
 ============================================ ========= ====== ======= ============== ===============
 
-- Holding the input nets always brought markers over the tiles (23 to 196 away from
-  the SRAMs without the band): they are routed first and take the M6 and M7 tracks
+- Holding the input nets always brought markers over the tiles (23 to 196 there
+  without the band, against 14 in E1): they are routed first and take the M6 and M7 tracks
   along the tiles' north edges. With the band they left none there (E8).
 - Holding them on M5 to M7 (E3) crowded those layers over the tiles, and holding only
   the nets whose route-stage wire went far round (E6) missed ``in_data[208]``, whose

@@ -275,20 +275,21 @@ set eco_free_block_pin_layers 1
 # and its buffer are held to 1.2 times that span and 5 um, on M4 to M7. The
 # views lump such a net into the pin's capacitance, so behind the
 # constraints' BUFx2 they read the input later than the layout does, the more
-# so the longer and more resistive its wire: scan_in[40] ran 202 um over a
-# span of 127 um, 80 um of it on M2 and M3, and the views differed by 37.9 ps.
+# so the longer and more resistive its wire: on the layout of commit e9528dc
+# in_data[208] ran 224 um over a span of 144 um, 31 um of it on M2, and the
+# views differed by 44.9 ps.
 set eco_input_span {100 1.2 5 M4-M7}
 
 # The global route of the ECO has half the M6 and M7 capacity in a band of
 # 4.32 um (the north channel's depth) inside each tile's north edge, where
 # the nets that drop to the tiles' north pins cross the nets running along
-# the tile row. Without it the detailed route left 14 to 52 markers there in
-# five trials, cut spacing on V6 and end-of-line spacing on M6 and M7 among
-# them. The mouth of the passage under the west SRAM column (2.16 um either
-# side of the column's west edge) has half its M2 and M3 capacity: the strap
-# there has a rail via stack at every VDD rail, which takes M2, M3 and M4
-# tracks from the nets entering the passage, and the route left shorts and
-# corner spacing there.
+# the tile row. Without it the detailed route left 14 to 196 markers over
+# the tiles in six trials, cut spacing on V6 and end-of-line spacing on M6 and
+# M7 among them, and with it 0 to 5 in four. The mouth of the passage under
+# the west SRAM column (2.16 um either side of the column's west edge) has
+# half its M2 and M3 capacity: the strap there has a rail via stack at every
+# VDD rail, which takes M2, M3 and M4 tracks from the nets entering the
+# passage, and the route left shorts and corner spacing there.
 set eco_block_north_band {4.32 0.5 {M6 M7}}
 set eco_passage_mouth {2.16 0.5 {M2 M3}}
 
